@@ -1,6 +1,6 @@
 # Final layout: filler cells, checks, final database, DEF and netlist, and extracted timing
 
-set input_db $::env(FLOW_RESULTS)/5_route.odb
+set input_db $::env(FLOW_RESULTS)/5_2_route.odb
 source [file join [file dirname [info script]] setup.tcl]
 source [file join [file dirname [info script]] timing.tcl]
 

@@ -8,8 +8,8 @@
 PNR ?= openroad -no_init -exit
 PICTURE ?= openroad -no_init -exit
 FLOW_THREADS ?= 8
-FLOW_RESULTS ?= build/flow
-FLOW_NETLIST ?= build/synth/cxl_link.synth.v
+FLOW_RESULTS ?= $(BUILD_DIR)/flow
+FLOW_NETLIST ?= $(BUILD_DIR)/synth/cxl_link.synth.v
 FLOW_SDC ?= constraints/cxl_link_func.sdc
 FLOW_SHIFT_SDC ?= constraints/cxl_link_shift.sdc
 FLOW_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
@@ -31,6 +31,7 @@ STAMP_FILES_pdn = flow/pdn.tcl $(FLOW_SETUP) $(call flow_hooks,wire_values.tcl)
 STAMP_FILES_place = flow/place.tcl flow/scan.tcl $(FLOW_SETUP) $(call flow_hooks,wire_values.tcl place_report.tcl)
 STAMP_FILES_cts = flow/cts.tcl flow/timing.tcl $(FLOW_SETUP) $(FLOW_SHIFT_SDC) $(call flow_hooks,wire_values.tcl cts_options.tcl cts_report.tcl)
 STAMP_FILES_route = flow/route.tcl flow/timing.tcl $(FLOW_SETUP) $(FLOW_SHIFT_SDC) $(call flow_hooks,wire_values.tcl route_options.tcl route_report.tcl)
+STAMP_FILES_route_repair = flow/route_repair.tcl $(FLOW_SETUP)
 STAMP_FILES_final = flow/final.tcl flow/timing.tcl $(FLOW_SETUP) $(call flow_hooks,wire_values.tcl final_report.tcl)
 STAMP_FILES_gds = flow/gds.py
 STAMP_FILES_picture = flow/picture.tcl
@@ -69,9 +70,14 @@ $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_route.odb &: $(FLOW_RESULTS)/4_cts
 	$(call flow_stage,flow/route.tcl,5_route,$(FLOW_RESULTS)/5_1_grt.odb $(FLOW_RESULTS)/5_route.odb)
 	@grep -h -e '^global_route:' -e '^repaired:' -e '^route:' $(FLOW_RESULTS)/5_route.log
 
+# Cells at the router's last markers moved and their nets routed again
+$(FLOW_RESULTS)/5_2_route.odb: $(FLOW_RESULTS)/5_route.odb $(call stamp,route_repair)
+	$(call flow_stage,flow/route_repair.tcl,5_2_route_repair,$@)
+	@grep -h -e '^route_repair:' $(FLOW_RESULTS)/5_2_route_repair.log
+
 # Fill, final database, DEF and netlist
 $(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v &: \
-        $(FLOW_RESULTS)/5_route.odb $(call stamp,final)
+        $(FLOW_RESULTS)/5_2_route.odb $(call stamp,final)
 	$(call flow_stage,flow/final.tcl,6_final,$(FLOW_RESULTS)/6_final.odb $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v)
 	@grep -h -e '^final:' -e '^skew' $(FLOW_RESULTS)/6_final.log
 
@@ -97,7 +103,7 @@ doc/layout.png: $(FLOW_RESULTS)/6_final.def $(call stamp,picture)
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 place: $(FLOW_RESULTS)/3_place.odb
 cts: $(FLOW_RESULTS)/4_cts.odb
-route: $(FLOW_RESULTS)/5_route.odb
+route: $(FLOW_RESULTS)/5_2_route.odb
 final: $(FLOW_RESULTS)/6_final.def
 gds: $(FLOW_RESULTS)/6_final.gds
 picture: $(FLOW_RESULTS)/3_place.png doc/layout.png
