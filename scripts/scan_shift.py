@@ -90,12 +90,12 @@ def hex_literal(bits):
     return "%d'h%x" % (len(bits), value)
 
 
-def write_bench(path, ports, chains, cycles, seed):
+def write_bench(path, ports, chains, cycles, seed, link_reset_only):
     generator = random.Random(seed)
     count = len(chains)
     lines = [
         "`timescale 1ns/1ps",
-        "// Scan shift through every chain, written by scripts/scan_shift.py from the chain file",
+        "// Scan shift through every chain, then leaving shift, written by scripts/scan_shift.py from the chain file",
         "module scan_shift_bench;",
         "",
         "  localparam int CHAINS = %d;" % count,
@@ -143,9 +143,16 @@ def write_bench(path, ports, chains, cycles, seed):
             defaults.append("    %s = '0;" % name)
 
     lines += [
-        "  // Both clocks at the shift period, rising together",
-        "  always #%g clk = ~clk;" % (PERIOD_NS / 2),
-        "  always #%g reg_clk = ~reg_clk;" % (PERIOD_NS / 2),
+        "  // Both clocks at the shift period, rising together. After the shift reg_clk is clk",
+        "  // divided by two, edge-aligned, as in functional mode.",
+        "  logic divided = 1'b0;",
+        "  initial begin",
+        "    forever begin",
+        "      #%g;" % (PERIOD_NS / 2),
+        "      clk = ~clk;",
+        "      if (!divided || clk) reg_clk = ~reg_clk;",
+        "    end",
+        "  end",
         "",
         "  int checked;",
         "  int mismatches;",
@@ -180,13 +187,76 @@ def write_bench(path, ports, chains, cycles, seed):
         "      $display(\"scan: chain %0d, %0d flops, out after %0d cycles, %0d bits checked, %0d wrong\",",
         "               chain, length[chain], first_checked[chain], CYCLES - first_checked[chain],",
         "               chain_mismatches[chain]);",
-        "    if (mismatches == 0 && checked > 0) begin",
-        "      $display(\"SCAN SHIFT PASS: %0d chains, %0d bits checked\", CHAINS, checked);",
+        "",
+        "    // Leaving shift: every flop holds shifted data, and %s" % (
+            "only the link reset is applied" if link_reset_only else "both resets are applied"),
+        "    #2;",
+        "    divided = 1'b1;",
+        "    scan_en = 1'b0;",
+        "    axi_bready = 1'b1;",
+        "    axi_rready = 1'b1;",
+        "    rst_n = 1'b0;",
+        "    reg_rst_n = 1'b%d;" % (1 if link_reset_only else 0),
+        "    repeat (8) @(posedge reg_clk);",
+        "    @(negedge reg_clk);",
+        "    rst_n = 1'b1;",
+        "    reg_rst_n = 1'b1;",
+        "    repeat (4) @(posedge reg_clk);",
+        "    @(negedge reg_clk);",
+        "    check_idle();",
+        "    check_register(8'h08, 32'h00000800, \"REPLAY_TIMER\");",
+        "    check_register(8'h0C, 32'h00000008, \"REPLAY_LIMIT\");",
+        "    check_register(8'h14, 32'h00000000, \"ERROR\");",
+        "    repeat (20) @(posedge clk);",
+        "    @(negedge clk);",
+        "    check_idle();",
+        "",
+        "    if (mismatches == 0 && checked > 0 && reset_errors == 0) begin",
+        "      $display(\"SCAN SHIFT PASS: %0d chains, %0d bits checked, %0d checks after leaving shift\",",
+        "               CHAINS, checked, reset_checks);",
         "    end else begin",
-        "      $error(\"SCAN SHIFT FAIL: %0d of %0d bits wrong\", mismatches, checked);",
+        "      $error(\"SCAN SHIFT FAIL: %0d of %0d bits wrong, %0d of %0d checks after leaving shift failed\",",
+        "             mismatches, checked, reset_errors, reset_checks);",
         "    end",
         "    $finish;",
         "  end",
+        "",
+        "  // Checks after leaving shift",
+        "  int reset_checks = 0;",
+        "  int reset_errors = 0;",
+        "",
+        "  task automatic expect_true(logic condition, string what);",
+        "    reset_checks++;",
+        "    if (condition !== 1'b1) begin",
+        "      reset_errors++;",
+        "      $display(\"scan: after leaving shift, %s does not hold\", what);",
+        "    end",
+        "  endtask",
+        "",
+        "  // No response that no request caused, the slave ready, and known link outputs",
+        "  task automatic check_idle();",
+        "    expect_true(axi_bvalid === 1'b0, \"axi_bvalid low\");",
+        "    expect_true(axi_rvalid === 1'b0, \"axi_rvalid low\");",
+        "    expect_true(axi_awready === 1'b1 && axi_wready === 1'b1, \"axi_awready and axi_wready high\");",
+        "    expect_true(!$isunknown(tl_tx_ready) && !$isunknown(tl_rx_valid) && !$isunknown(am_tx_valid),",
+        "                \"tl_tx_ready, tl_rx_valid and am_tx_valid known\");",
+        "  endtask",
+        "",
+        "  task automatic check_register(logic [7:0] address, logic [31:0] value, string name);",
+        "    axi_araddr = address;",
+        "    axi_arvalid = 1'b1;",
+        "    @(posedge reg_clk);",
+        "    while (axi_arready !== 1'b1) @(posedge reg_clk);",
+        "    @(negedge reg_clk);",
+        "    axi_arvalid = 1'b0;",
+        "    while (axi_rvalid !== 1'b1) begin",
+        "      @(posedge reg_clk);",
+        "      @(negedge reg_clk);",
+        "    end",
+        "    expect_true(axi_rdata === value, $sformatf(\"%s reads 0x%08x (it reads 0x%08x)\", name, value, axi_rdata));",
+        "    @(posedge reg_clk);",
+        "    @(negedge reg_clk);",
+        "  endtask",
         "",
         "endmodule",
     ]
@@ -200,6 +270,8 @@ def main():
     parser.add_argument("--chains", required=True, help="chain file of the layout flow")
     parser.add_argument("--out", required=True, help="folder for the bench and the netlist copy")
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--link-reset-only", action="store_true",
+                        help="leave shift with rst_n alone, which must fail the register checks")
     args = parser.parse_args()
 
     try:
@@ -221,7 +293,9 @@ def main():
     os.makedirs(args.out, exist_ok=True)
     ports = read_ports(args.netlist)
     widths = {name: width for name, _, width in ports}
-    missing = {"clk", "reg_clk", "scan_en", "scan_in", "scan_out"} - set(widths)
+    missing = {"clk", "reg_clk", "scan_en", "scan_in", "scan_out", "rst_n", "reg_rst_n", "tl_tx_ready",
+               "tl_rx_valid", "am_tx_valid", "axi_araddr", "axi_arvalid", "axi_arready", "axi_rvalid", "axi_rready",
+               "axi_rdata", "axi_bvalid", "axi_bready", "axi_awready", "axi_wready"} - set(widths)
     if missing:
         sys.exit("scan_shift: the netlist has no port %s" % ", ".join(sorted(missing)))
     if not widths["scan_in"] == widths["scan_out"] == len(chains):
@@ -231,7 +305,7 @@ def main():
     write_netlist(netlist, os.path.join(args.out, "netlist.v"))
 
     cycles = max(shift_delay(edges) for edges in chains) + max(len(edges) for edges in chains) + 16
-    write_bench(os.path.join(args.out, "bench.sv"), ports, chains, cycles, args.seed)
+    write_bench(os.path.join(args.out, "bench.sv"), ports, chains, cycles, args.seed, args.link_reset_only)
     print("scan_shift: %d chains of %d to %d flops, %d shift cycles"
           % (len(chains), min(map(len, chains)), max(map(len, chains)), cycles))
 
