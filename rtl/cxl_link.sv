@@ -25,11 +25,14 @@ module cxl_link #(
   output logic [7:0]             tl_tx_crd_avail_req,
   output logic [7:0]             tl_tx_crd_avail_rsp,
   output logic [7:0]             tl_tx_crd_avail_data,
+  output logic                   tl_link_up,
 
   // Receive, transaction layer
   output logic                   tl_rx_valid,
   output logic [511:0]           tl_rx_slot,
   output logic [3:0]             tl_rx_slot_valid,
+  output logic                   tl_rx_early,
+  output logic                   tl_rx_commit,
   output logic                   tl_rx_cancel,
   input  logic [2:0]             tl_rx_crd_free_req,
   input  logic [2:0]             tl_rx_crd_free_rsp,
@@ -119,15 +122,16 @@ module cxl_link #(
   end
 
   // West input register
+  // The freed buffers carry the value of tl_link_up that the transaction layer saw when it gave them.
   logic         tx_in_valid;
   logic [511:0] tx_in_slot;
-  logic [3:0]   tx_in_slot_valid;
   logic [2:0]   used_req;
   logic [2:0]   used_rsp;
   logic [2:0]   used_data;
   logic [2:0]   free_req;
   logic [2:0]   free_rsp;
   logic [2:0]   free_data;
+  logic         free_link_up;
   logic         tx_accept;
 
   assign tx_accept = tl_tx_valid & tl_tx_ready;
@@ -141,6 +145,7 @@ module cxl_link #(
       free_req <= 3'd0;
       free_rsp <= 3'd0;
       free_data <= 3'd0;
+      free_link_up <= 1'b0;
     end else begin
       tx_in_valid <= tx_accept;
       used_req <= tx_accept ? tl_tx_crd_used_req : 3'd0;
@@ -149,12 +154,12 @@ module cxl_link #(
       free_req <= tl_rx_crd_free_req;
       free_rsp <= tl_rx_crd_free_rsp;
       free_data <= tl_rx_crd_free_data;
+      free_link_up <= tl_link_up;
     end
   end
 
   always_ff @(posedge clk) begin
     tx_in_slot <= tl_tx_slot;
-    tx_in_slot_valid <= tl_tx_slot_valid;
   end
 
   // East input register
@@ -189,9 +194,6 @@ module cxl_link #(
   logic         link_up;
   logic         link_up_next;
   logic         init_ack;
-  logic [7:0]   grant_req;
-  logic [7:0]   grant_rsp;
-  logic [7:0]   grant_data;
   logic [9:0]   tx_next_seq;
   logic         tx_buffer_full;
   logic         replay_pending;
@@ -211,10 +213,17 @@ module cxl_link #(
   logic         ret_take;
 
   // Transmit pipeline
+  // The staging queue marks each beat at the pins from bit 3 of each lane, which sets a header with data
+  // apart from a message without one.
+  logic [3:0]   tl_tx_slot_data;
   logic         stage_valid;
   logic [511:0] stage_slot;
-  logic [3:0]   stage_slot_valid;
+  logic [3:0][3:0] stage_rank;
+  logic [2:0]   stage_count;
+  logic [4:1]   stage_complete;
   logic         stage_take;
+
+  assign tl_tx_slot_data = {tl_tx_slot[387], tl_tx_slot[259], tl_tx_slot[131], tl_tx_slot[3]};
 
   tx_staging #(
     .STAGE_DEPTH(STAGE_DEPTH)
@@ -224,13 +233,17 @@ module cxl_link #(
     .test_enable(scan_en),
     .link_up(link_up),
     .link_up_next(link_up_next),
+    .tl_accept(tx_accept),
+    .tl_slot_valid(tl_tx_slot_valid),
+    .tl_slot_data(tl_tx_slot_data),
+    .tl_tx_ready(tl_tx_ready),
     .in_valid(tx_in_valid),
     .in_slot(tx_in_slot),
-    .in_slot_valid(tx_in_slot_valid),
-    .tl_tx_ready(tl_tx_ready),
     .out_valid(stage_valid),
     .out_slot(stage_slot),
-    .out_slot_valid(stage_slot_valid),
+    .out_rank(stage_rank),
+    .out_count(stage_count),
+    .out_complete(stage_complete),
     .out_take(stage_take)
   );
 
@@ -247,14 +260,13 @@ module cxl_link #(
     .test_enable(scan_en),
     .stage_valid(stage_valid),
     .stage_slot(stage_slot),
-    .stage_slot_valid(stage_slot_valid),
+    .stage_rank(stage_rank),
+    .stage_count(stage_count),
+    .stage_complete(stage_complete),
     .stage_take(stage_take),
     .am_tx_ready_q(am_tx_ready_q),
     .link_up(link_up),
     .init_ack(init_ack),
-    .grant_req(grant_req),
-    .grant_rsp(grant_rsp),
-    .grant_data(grant_data),
     .tx_next_seq(tx_next_seq),
     .tx_buffer_full(tx_buffer_full),
     .replay_pending(replay_pending),
@@ -395,9 +407,6 @@ module cxl_link #(
   logic       field_req_valid;
   logic [9:0] field_req_seq;
   logic [1:0] field_req_tag;
-  logic [7:0] field_crd_req;
-  logic [7:0] field_crd_rsp;
-  logic [7:0] field_crd_data;
   logic       rx_flit;
   logic       crc_error;
 
@@ -420,6 +429,8 @@ module cxl_link #(
     .tl_rx_valid(tl_rx_valid),
     .tl_rx_slot(tl_rx_slot),
     .tl_rx_slot_valid(tl_rx_slot_valid),
+    .tl_rx_early(tl_rx_early),
+    .tl_rx_commit(tl_rx_commit),
     .tl_rx_cancel(tl_rx_cancel),
     .ack_seq(ack_seq),
     .ack_due(ack_due),
@@ -438,9 +449,6 @@ module cxl_link #(
     .field_req_valid(field_req_valid),
     .field_req_seq(field_req_seq),
     .field_req_tag(field_req_tag),
-    .field_crd_req(field_crd_req),
-    .field_crd_rsp(field_crd_rsp),
-    .field_crd_data(field_crd_data),
     .rx_flit(rx_flit),
     .crc_error(crc_error)
   );
@@ -494,16 +502,14 @@ module cxl_link #(
     .free_req(free_req),
     .free_rsp(free_rsp),
     .free_data(free_data),
+    .free_link_up(free_link_up),
     .link_up(link_up),
     .link_up_next(link_up_next),
+    .tl_link_up(tl_link_up),
     .return_valid(return_valid),
     .return_req(return_req),
     .return_rsp(return_rsp),
     .return_data(return_data),
-    .grant_valid(init_valid),
-    .grant_req(field_crd_req),
-    .grant_rsp(field_crd_rsp),
-    .grant_data(field_crd_data),
     .tl_tx_crd_avail_req(tl_tx_crd_avail_req),
     .tl_tx_crd_avail_rsp(tl_tx_crd_avail_rsp),
     .tl_tx_crd_avail_data(tl_tx_crd_avail_data),
@@ -545,9 +551,6 @@ module cxl_link #(
     .axi_rready(axi_rready),
     .axi_rdata(axi_rdata),
     .axi_rresp(axi_rresp),
-    .grant_req(grant_req),
-    .grant_rsp(grant_rsp),
-    .grant_data(grant_data),
     .replay_timer(replay_timer),
     .replay_limit(replay_limit),
     .error_clear(error_clear),

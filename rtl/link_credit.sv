@@ -1,10 +1,10 @@
-// Credits and status counters of the link domain.
-// Transmit credits are loaded with the far side's grants at initialization, lose what each beat taken on
-// the west edge uses, and gain the returns of every flit whose half 0 is delivered, in the verdict cycle.
-// They read 0 while the link is down.
-// Credit returns collect the receive buffers freed by the transaction layer until the packer takes them
-// into a header. The status counters and ERROR bits are kept here because their events are one clk cycle
-// long and can fall between two reg_clk edges.
+// Credits, link state port and status counters of the link domain.
+// Transmit credits start from 0 when the link comes up, gain the returns of every flit whose half 0 is
+// delivered, in the verdict cycle, and lose what each beat taken on the west edge uses. They read 0 while
+// the link is down.
+// Credit returns collect the receive buffers that the transaction layer frees while the link is up, until
+// the packer takes them into a header. The status counters and ERROR bits are kept here because their
+// events are one clk cycle long and can fall between two reg_clk edges.
 module link_credit (
   input  logic        clk,
   input  logic        rst,
@@ -17,20 +17,18 @@ module link_credit (
   input  logic [2:0]  free_req,
   input  logic [2:0]  free_rsp,
   input  logic [2:0]  free_data,
+  input  logic        free_link_up,
 
   // Link state, and its value in the next cycle
   input  logic        link_up,
   input  logic        link_up_next,
+  output logic        tl_link_up,
 
-  // Received returns (verdict cycle) and grants (cycle after the verdict)
+  // Received returns, in the verdict cycle
   input  logic        return_valid,
   input  logic [7:0]  return_req,
   input  logic [7:0]  return_rsp,
   input  logic [7:0]  return_data,
-  input  logic        grant_valid,
-  input  logic [7:0]  grant_req,
-  input  logic [7:0]  grant_rsp,
-  input  logic [7:0]  grant_data,
 
   // Transmit credits held
   output logic [7:0]  tl_tx_crd_avail_req,
@@ -93,7 +91,7 @@ module link_credit (
   logic [7:0] held_rsp_next;
   logic [7:0] held_data_next;
 
-  // Beats taken while the link was going down used credits of the old grant, so they are not counted
+  // Beats taken while the link was going down used credits from before the restart, so they are not counted
   logic [2:0] counted_req;
   logic [2:0] counted_rsp;
   logic [2:0] counted_data;
@@ -101,9 +99,11 @@ module link_credit (
   assign counted_rsp = link_up ? used_rsp : 3'd0;
   assign counted_data = link_up ? used_data : 3'd0;
 
-  assign kept_req = grant_valid ? grant_req : after_use(held_req, counted_req);
-  assign kept_rsp = grant_valid ? grant_rsp : after_use(held_rsp, counted_rsp);
-  assign kept_data = grant_valid ? grant_data : after_use(held_data, counted_data);
+  // The count is held at 0 while the link is down. The returns of the flit that brings the link up come in
+  // the cycle before link_up_next rises, and they are the first that count.
+  assign kept_req = link_up_next ? after_use(held_req, counted_req) : 8'd0;
+  assign kept_rsp = link_up_next ? after_use(held_rsp, counted_rsp) : 8'd0;
+  assign kept_data = link_up_next ? after_use(held_data, counted_data) : 8'd0;
   assign returned_req = after_return(held_req, counted_req, return_req);
   assign returned_rsp = after_return(held_rsp, counted_rsp, return_rsp);
   assign returned_data = after_return(held_data, counted_data, return_data);
@@ -113,11 +113,10 @@ module link_credit (
   assign held_rsp_next = return_valid ? returned_rsp : kept_rsp;
   assign held_data_next = return_valid ? returned_data : kept_data;
 
-  // The count takes the grant of every initialization flit accepted, and the transaction layer sees it
-  // only while the link is up, so that a second initialization flit cannot add the grant again to
-  // credits already in use. The port follows link_up in the same cycle.
+  // The ports follow link_up in the same cycle.
   always_ff @(posedge clk) begin
     if (rst) begin
+      tl_link_up <= 1'b0;
       held_req <= 8'd0;
       held_rsp <= 8'd0;
       held_data <= 8'd0;
@@ -125,6 +124,7 @@ module link_credit (
       tl_tx_crd_avail_rsp <= 8'd0;
       tl_tx_crd_avail_data <= 8'd0;
     end else begin
+      tl_link_up <= link_up_next;
       held_req <= held_req_next;
       held_rsp <= held_rsp_next;
       held_data <= held_data_next;
@@ -135,20 +135,29 @@ module link_credit (
   end
 
   // Credit returns due
+  // Freed buffers count when tl_link_up was high at the port as the transaction layer gave them and the link
+  // is still up now. After a restart the transaction layer declares its free buffers again, so nothing
+  // from before it may count, and the counts hold 0 while the link is down.
   // ret_take comes late in the cycle from the packer's flit choice, so it selects between two finished
   // values: the freed buffers of this cycle alone, or everything held plus them.
-  logic ret_clear;
-  assign ret_clear = ret_take | grant_valid;
+  logic       free_counts;
+  logic [7:0] freed_req;
+  logic [7:0] freed_rsp;
+  logic [7:0] freed_data;
+  assign free_counts = free_link_up & link_up;
+  assign freed_req = free_counts ? {5'd0, free_req} : 8'd0;
+  assign freed_rsp = free_counts ? {5'd0, free_rsp} : 8'd0;
+  assign freed_data = free_counts ? {5'd0, free_data} : 8'd0;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
+    if (rst | ~link_up_next) begin
       ret_req <= 8'd0;
       ret_rsp <= 8'd0;
       ret_data <= 8'd0;
     end else begin
-      ret_req <= ret_clear ? {5'd0, free_req} : add_saturated(ret_req, {5'd0, free_req});
-      ret_rsp <= ret_clear ? {5'd0, free_rsp} : add_saturated(ret_rsp, {5'd0, free_rsp});
-      ret_data <= ret_clear ? {5'd0, free_data} : add_saturated(ret_data, {5'd0, free_data});
+      ret_req <= ret_take ? freed_req : add_saturated(ret_req, freed_req);
+      ret_rsp <= ret_take ? freed_rsp : add_saturated(ret_rsp, freed_rsp);
+      ret_data <= ret_take ? freed_data : add_saturated(ret_data, freed_data);
     end
   end
 

@@ -28,9 +28,6 @@ module reg_block (
   output logic [31:0] axi_rdata,
   output logic [1:0]  axi_rresp,
 
-  output logic [7:0]  grant_req,
-  output logic [7:0]  grant_rsp,
-  output logic [7:0]  grant_data,
   output logic [15:0] replay_timer,
   output logic [7:0]  replay_limit,
   output logic [2:0]  error_clear,
@@ -55,7 +52,6 @@ module reg_block (
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   localparam logic [5:0] ADDR_ID = 6'h00;
-  localparam logic [5:0] ADDR_CREDIT_GRANT = 6'h01;
   localparam logic [5:0] ADDR_REPLAY_TIMER = 6'h02;
   localparam logic [5:0] ADDR_REPLAY_LIMIT = 6'h03;
   localparam logic [5:0] ADDR_STATUS = 6'h04;
@@ -152,36 +148,25 @@ module reg_block (
     end
   end
 
-  logic write_grant;
   logic write_timer;
   logic write_limit;
   logic write_error;
-  assign write_grant = write_apply & write_aligned & (write_word == ADDR_CREDIT_GRANT);
   assign write_timer = write_apply & write_aligned & (write_word == ADDR_REPLAY_TIMER);
   assign write_limit = write_apply & write_aligned & (write_word == ADDR_REPLAY_LIMIT);
   assign write_error = write_apply & write_aligned & (write_word == ADDR_ERROR);
 
   // Configuration registers
-  logic [23:0] grant_value;
   logic [15:0] timer_merged;
   logic [7:0]  limit_merged;
-  assign grant_value = {grant_data, grant_rsp, grant_req};
   assign timer_merged = (replay_timer & ~write_mask[15:0]) | (held_data[15:0] & write_mask[15:0]);
   assign limit_merged = (replay_limit & ~write_mask[7:0]) | (held_data[7:0] & write_mask[7:0]);
 
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
-      grant_req <= 8'h40;
-      grant_rsp <= 8'h40;
-      grant_data <= 8'h40;
       replay_timer <= 16'h0800;
       replay_limit <= 8'h08;
       error_clear <= 3'b000;
     end else begin
-      if (write_grant) begin
-        {grant_data, grant_rsp, grant_req} <= (grant_value & ~write_mask[23:0]) | (held_data[23:0] & write_mask[23:0]);
-      end
-
       // A timer setting under 256 is stored as 256
       if (write_timer) begin
         replay_timer <= (timer_merged[15:8] == 8'd0) ? 16'd256 : timer_merged;
@@ -201,7 +186,6 @@ module reg_block (
   always_comb begin
     case (axi_araddr[7:2])
       ADDR_ID: read_value = ID_VALUE;
-      ADDR_CREDIT_GRANT: read_value = {8'd0, grant_value};
       ADDR_REPLAY_TIMER: read_value = {16'd0, replay_timer};
       ADDR_REPLAY_LIMIT: read_value = {24'd0, replay_limit};
       ADDR_STATUS: read_value = {6'd0, next_seq, 12'd0, rx_waiting, buffer_full, replay_active, link_up};

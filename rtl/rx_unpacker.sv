@@ -1,9 +1,10 @@
-// Receive unpacker: slot extraction, release and cancel, header fields, FEC copies and replay requests.
+// Receive unpacker: slot extraction, release, commit and cancel, header fields, FEC copies and replay requests.
 // Each beat's slots are lined up in lanes in the extraction stage, together with every qualifier that the
-// receive rules need (expected-number match, half-0 bit, flit type, duplicate or ahead). In the next cycle
-// the CRC verdict of the half only ANDs with these registers and writes the west output register, the
-// expected number, the half-0 bit, the replay request and the credit returns. Everything else that a
-// verdict starts (header fields, initialization, counters) is registered first and acts one cycle later.
+// receive rules need (lane roles, expected-number match, half-0 bit, flit type, duplicate or ahead). In the
+// next cycle the CRC verdict of the half only ANDs with these registers and writes the west output register,
+// the expected number, the half-0 bit, the run count, the replay request and the credit returns. Everything
+// else that a verdict starts (header fields, initialization, counters) is registered first and acts one
+// cycle later.
 module rx_unpacker (
   input  logic         clk,
   input  logic         rst,
@@ -35,6 +36,8 @@ module rx_unpacker (
   output logic         tl_rx_valid,
   output logic [511:0] tl_rx_slot,
   output logic [3:0]   tl_rx_slot_valid,
+  output logic         tl_rx_early,
+  output logic         tl_rx_commit,
   output logic         tl_rx_cancel,
 
   // Acknowledgment and replay request to send
@@ -59,9 +62,6 @@ module rx_unpacker (
   output logic         field_req_valid,
   output logic [9:0]   field_req_seq,
   output logic [1:0]   field_req_tag,
-  output logic [7:0]   field_crd_req,
-  output logic [7:0]   field_crd_rsp,
-  output logic [7:0]   field_crd_data,
 
   // Status events
   output logic         rx_flit,
@@ -100,9 +100,85 @@ module rx_unpacker (
 
   assign lane_exists = (layout_index == 2'd0 || layout_index == 2'd3) ? 4'b0111 : 4'b1111;
 
+  // Stage decode
+  logic beat0;
+  logic beat2;
+  logic half0;
+  logic half1;
+  assign beat0 = stage_valid & (stage_index == 2'd0);
+  assign beat2 = stage_valid & (stage_index == 2'd2);
+  assign half0 = stage_valid & (stage_index == 2'd1);
+  assign half1 = stage_valid & (stage_index == 2'd3);
+
+  // Halves being delivered, if their verdict passes
+  logic q_deliver;
+  logic copy_ok;
+  logic half0_deliver;
+  logic half1_deliver;
+  assign half0_deliver = half0 & q_deliver;
+  assign half1_deliver = half1 & copy_ok;
+
+  // Lane roles
+  // A lane is a data slot while the run before it still owes data slots, whatever its bits. Otherwise it
+  // is a header, whose code counts: 0 is an empty slot, 1 to 7 a message, 8 to 15 a message that four data
+  // slots follow, and every later lane of the beat is then one of them. The count owed, one-hot from 1 to 4
+  // and zero for none, carries from beat to beat within one copy of a flit. The first beat of a half starts
+  // from the count committed with the last half delivered, or from the count after the half that the
+  // verdict in the extraction stage is delivering now, because the committed count takes it only at the
+  // end of this cycle. When that verdict fails, the beat is not released, so its roles do not matter.
+  // Every lane's role comes at once from its position and the count, rather than through a chain.
+  logic [4:1] committed;
+  logic [4:1] stage_due;
+  logic [4:1] due_start;
+  logic [4:0] owed;
+  logic [4:0] due_in;
+  logic [3:0] lane_free;
+  logic [3:0] lane_data;
+  logic [3:0] lane_behind;
+  logic [3:0] lane_first;
+
+  always_comb begin
+    case (layout_index)
+      2'd0: due_start = half1_deliver ? stage_due : committed;
+      2'd2: due_start = half0_deliver ? stage_due : committed;
+      default: due_start = stage_due;
+    endcase
+  end
+
+  assign owed = {due_start, due_start == '0};
+
   always_comb begin
     for (int i = 0; i < 4; i++) begin
-      present_in[i] = lane_exists[i] & (lane_in[i][3:0] != 4'd0);
+      lane_free[i] = 1'b0;
+      for (int count = 0; count <= i; count++) begin
+        lane_free[i] |= owed[count];
+      end
+      lane_data[i] = lane_exists[i] & lane_free[i] & lane_in[i][3];
+    end
+    for (int i = 0; i < 4; i++) begin
+      lane_behind[i] = 1'b0;
+      for (int j = 0; j < i; j++) begin
+        lane_behind[i] |= lane_data[j];
+      end
+      lane_first[i] = lane_data[i] & ~lane_behind[i];
+      present_in[i] = lane_exists[i] & (~lane_free[i] | lane_behind[i] | (lane_in[i][3:0] != 4'd0));
+    end
+  end
+
+  // Count owed after the beat: what the header with data leaves, else what the beat did not pay
+  always_comb begin
+    logic [2:0] lanes;
+    lanes = lane_exists[3] ? 3'd4 : 3'd3;
+    due_in = owed >> lanes;
+    for (int count = 0; count <= 4; count++) begin
+      if (32'(count) <= 32'(lanes)) begin
+        due_in[0] |= owed[count];
+      end
+    end
+    for (int i = 0; i < 4; i++) begin
+      if (lane_first[i]) begin
+        due_in = 5'b10000 >> (lanes - 3'(i) - 3'd1);
+      end
     end
   end
 
@@ -119,6 +195,7 @@ module rx_unpacker (
   always_ff @(posedge lane_clk) begin
     lane <= lane_in;
     present <= present_in;
+    stage_due <= due_in[4:1];
     if (beat_index == 2'd0) begin
       slot3_head <= rx_data[511:464];
     end
@@ -151,20 +228,9 @@ module rx_unpacker (
     end
   end
 
-  // Stage decode
-  logic beat0;
-  logic beat2;
-  logic half0;
-  logic half1;
-  assign beat0 = stage_valid & (stage_index == 2'd0);
-  assign beat2 = stage_valid & (stage_index == 2'd2);
-  assign half0 = stage_valid & (stage_index == 2'd1);
-  assign half1 = stage_valid & (stage_index == 2'd3);
-
   // Receiver state
   logic [9:0] expected;
   logic       half0_done;
-  logic       copy_ok;
   logic       waiting_status;
   logic       waiting_copy;
 
@@ -192,14 +258,15 @@ module rx_unpacker (
   assign seq_distance = expected - head_seq;
   assign seq_behind = (seq_distance != 10'd0) & (~seq_distance[9] | (seq_distance[8:0] == 9'd0));
 
+  // A new first beat right behind an early beat is not released, because the early beat's cancel takes
+  // the next cycle, and that flit's half 0 fails anyway.
   logic take_expected;
   logic release0;
   assign take_expected = copy_checked & live & is_sequenced & seq_match;
-  assign release0 = beat0 & take_expected & ~half0_done & (present != 4'd0);
+  assign release0 = beat0 & take_expected & ~half0_done & (present != 4'd0) & ~tl_rx_early;
 
   logic q_checked;
   logic q_corrected;
-  logic q_deliver;
   logic q_expected;
   logic q_fields;
   logic q_init;
@@ -236,8 +303,6 @@ module rx_unpacker (
   // last input of every gate that it reaches.
   logic early;
   logic deliver;
-  logic half0_deliver;
-  logic half1_deliver;
   logic fail_counts;
   logic commit;
   logic half0_commit;
@@ -248,8 +313,6 @@ module rx_unpacker (
   logic [3:0] keep;
 
   assign early = release0 | (beat2 & copy_ok & (present != 4'd0));
-  assign half0_deliver = half0 & q_deliver;
-  assign half1_deliver = half1 & copy_ok;
   assign deliver = half0_deliver | half1_deliver;
   assign fail_counts = (half0 & q_checked) | half1_deliver;
   assign early_keep = present & {4{early & ~rst}};
@@ -262,20 +325,28 @@ module rx_unpacker (
   assign keep = early_keep | ({4{pass}} & commit_keep);
 
   // West output register
-  // An early beat is withdrawn in the next cycle unless the verdict of its half commits it.
-  logic early_released;
+  // An early beat is answered in the next cycle, by a commit when the verdict of its half delivers it and
+  // by a cancel otherwise. A link reset cancels the early beat that is on the port when the reset arrives,
+  // so the cancel register has no reset of its own and clears one cycle later, with tl_rx_early.
+  logic commit_kept;
+  assign commit_kept = commit & ~rst;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      early_released <= 1'b0;
       tl_rx_valid <= 1'b0;
-      tl_rx_cancel <= 1'b0;
+      tl_rx_early <= 1'b0;
+      tl_rx_commit <= 1'b0;
       tl_rx_slot_valid <= 4'd0;
     end else begin
-      early_released <= early;
       tl_rx_valid <= keep != 4'd0;
-      tl_rx_cancel <= early_released & ~commit;
+      tl_rx_early <= early;
+      tl_rx_commit <= tl_rx_early & commit;
       tl_rx_slot_valid <= keep;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    tl_rx_cancel <= tl_rx_early & ~commit_kept;
   end
 
   always_ff @(posedge clk) begin
@@ -320,9 +391,6 @@ module rx_unpacker (
     field_req_valid <= head_req_valid;
     field_req_seq <= head_req_seq;
     field_req_tag <= head_req_tag;
-    field_crd_req <= head_crd_req;
-    field_crd_rsp <= head_crd_rsp;
-    field_crd_data <= head_crd_data;
   end
 
   assign return_valid = half0_commit;
@@ -330,16 +398,20 @@ module rx_unpacker (
   assign return_rsp = head_crd_rsp;
   assign return_data = head_crd_data;
 
-  // Expected number and half-0 bit
+  // Expected number, half-0 bit and run count
   always_ff @(posedge clk) begin
     if (rst | init_event) begin
       expected <= 10'd0;
       half0_done <= 1'b0;
+      committed <= '0;
     end else begin
       if (half1_commit) begin
         expected <= expected + 10'd1;
       end
       half0_done <= half0_commit | (half0_done & ~half1_commit);
+      if (commit) begin
+        committed <= stage_due;
+      end
     end
   end
 
@@ -413,5 +485,21 @@ module rx_unpacker (
       ack_due <= half1_commit | duplicate_event | request_new | answer_event | (ack_due & ~ack_sent);
     end
   end
+
+  a_due_onehot: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      $onehot0(committed) && (!beat_valid || $onehot(due_in)));
+  a_valid_alone: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(tl_rx_valid && tl_rx_cancel));
+  a_early_valid: assert property (@(posedge clk) disable iff (rst !== 1'b0) tl_rx_early |-> tl_rx_valid);
+  a_early_answered: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      tl_rx_early |=> tl_rx_commit ^ tl_rx_cancel);
+  a_answer_once: assert property (@(posedge clk) disable iff (rst !== 1'b0) !(tl_rx_commit && tl_rx_cancel));
+  a_answer_after_early: assert property (@(posedge clk) disable iff (rst !== 1'b0)
+      tl_rx_commit || tl_rx_cancel |-> $past(tl_rx_early));
+
+  // The answer to an early beat that meets a link reset is a cancel, and the outputs are quiet after it.
+  a_reset_cancel: assert property (@(posedge clk)
+      rst === 1'b1 && tl_rx_early === 1'b1 |=> tl_rx_cancel === 1'b1 && tl_rx_commit === 1'b0);
+  a_reset_quiet: assert property (@(posedge clk) rst === 1'b1 && $past(rst) === 1'b1
+      |-> !tl_rx_valid && !tl_rx_early && !tl_rx_commit && !(tl_rx_cancel && $past(rst, 2) === 1'b1));
 
 endmodule
