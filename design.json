@@ -66,7 +66,7 @@
    "+test=credits",
    "+test=registers",
    "+test=random +seed=3",
-   "+test=random +seed=4"
+   "+test=zero_line"
   ]
  },
  "spec": "doc/specification.rst",

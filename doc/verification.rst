@@ -14,41 +14,83 @@ Structure
 The bench has four parts around the block: the far-side model, the receive
 predictor, the transaction-layer agent and the register master.
 
+Both ends of the bench send messages. A message is a header slot whose
+bits 3:0 are its format code, and a code from 8 to 15 announces a 64-byte line
+in the next four slots in flit order. The bench's own traffic maps codes 1 to 3
+to request credits, 4 to 7 to response credits and 8 to 15 to data credits, and
+one credit covers a message with its line. Line data is random, with bits 3:0
+zero in about one data slot in four and a whole slot of zeros in about one in
+twenty, and a test can raise both shares.
+
 The far-side model (``far_side.sv``) is a second link layer on the east edge
 that keeps the specification's rules with a retry buffer, tags and a replay
 timer of its own. It checks every flit that the block sends: both CRCs, the
 reserved and FEC bytes, the header fields of each flit type, the sequence
 order of new and replayed flits, the replay rules (a replay starts only on a
 request or a timer, resumes from ``acked`` and reaches the last flit sent), the
-skid limit after ``am_tx_ready`` falls, and the latency of every slot. Toward the block it also stands for the PHY, which is where errors are
-injected (see below). A test can make it withhold or delay its
-acknowledgments, hold its own receive buffers, drop ``am_tx_ready``, reject
-the block's flits so that it sends requests of its own, and pause or reset
-itself.
+skid limit after ``am_tx_ready`` falls, and the latency of every slot. It finds
+the data slots of the block's flits by counting from each header, with the
+count carried from one new sequenced flit to the next and cleared at the
+block's initialization flit. An empty place where the count expects data is
+reported as an empty slot inside a run. Its initialization flits carry 0 in
+the credit fields, and it checks that the block's do too. When its link comes
+up it declares its own receive pool in credit returns, and it checks that the
+block never holds more messages of a class than that pool.
+
+Its own messages are packed the same way. The rest of a run always opens the
+next sequenced flit at slot 0, even when the test has stopped its traffic, and
+the empty places that a test asks for fall only between messages. A test can
+also place a message at a chosen slot of a new flit. Toward the block it also
+stands for the PHY, which is where errors are injected (see below). A test can
+make it withhold or delay its acknowledgments, hold its own receive buffers,
+drop ``am_tx_ready``, reject the block's flits so that it sends requests of its
+own, and pause or reset itself.
 
 The receive predictor (``rx_predictor.sv``) follows every beat on ``am_rx``
 and predicts the west-edge output three cycles later (released lanes, slot
-data, cancels), the credit changes, the replay requests that the block must
-raise with their tags, and the figures of ``RX_FLITS``, ``CRC_ERRORS`` and
+data, ``tl_rx_early``, commits and cancels), the credit changes, the link state
+that ``tl_link_up`` must show, the replay requests that the block must raise
+with their tags, and the figures of ``RX_FLITS``, ``CRC_ERRORS`` and
 ``ERROR``. It keeps the receiver state of the specification's Receive section
-(expected number, half-0 bit, FEC status and corrected-copy tracking) on its
-own.
+(expected number, half-0 bit, committed count of data slots due, FEC status and
+corrected-copy tracking) on its own. Lane roles of a beat are counted from the
+committed count at the start of its half, so a zero data slot is predicted as
+present. Every early beat is followed by exactly one predicted commit or
+cancel, also when the next cycle has no beat on ``am_rx``.
 
-The transaction-layer agent (``tl_agent.sv``) offers slots on ``tl_tx`` within
-the credits shown, in full, random or scripted beats. It holds every
-``tl_rx`` cycle to the prediction, keeps one early beat outside its credited
-buffers until it commits, frees receive buffers after a set delay, and checks
-``tl_tx_crd_avail_*`` cycle by cycle against its own count. The register
-master (``axi_master.sv``) drives AXI4-Lite with address and data together or
-in either order, and checks the handshakes, one transaction at a time and the
+The transaction-layer agent (``tl_agent.sv``) offers messages on ``tl_tx``
+within the credits shown, in full, random or scripted beats, or a preset list
+of messages in full beats. A run is split across beats as the lanes fall, with
+idle cycles and absent lanes (random data, ``tl_tx_slot_valid`` bit 0) in
+between, and a line once begun is always finished, since the block sends a
+header only with its whole run. Scripted beats carry messages without data, so
+that their slots leave at once. The agent follows ``tl_link_up``: when it falls,
+the message in progress is dropped, and the next one starts at a header.
+
+On receive the agent holds every ``tl_rx`` cycle to the prediction. It uses an
+early beat only after ``tl_rx_commit``, and checks in every cycle that an early
+beat gets exactly one of ``tl_rx_commit`` and ``tl_rx_cancel`` in the next
+cycle, that neither comes without an early beat before it, that they never
+come together, and that ``tl_rx_early`` is never high without
+``tl_rx_valid``. Its receive pool is finite (64 messages per class unless a
+test sets it). Once ``tl_link_up`` rises it declares every free buffer on
+``tl_rx_crd_free``, four a cycle at most, and it goes on freeing buffers as it
+reads their slots, also while the link is down, when the block must ignore
+them. A message received beyond the pool, or beyond the buffers declared while
+``tl_link_up`` was high since the link came up, is an error. The agent also
+checks ``tl_tx_crd_avail_*`` cycle by cycle against its own count and
+``tl_link_up`` against the predicted link state. The register master
+(``axi_master.sv``) drives AXI4-Lite with address and data together or in
+either order, and checks the handshakes, one transaction at a time and the
 ports' state during the register reset.
 
 Two scoreboards connect them. Every slot taken on ``tl_tx`` must reach the far
-side once and in order, and every slot that the far side sends must commit on
-``tl_rx`` once and in order. A drain step at the end of each part stops new
-traffic, waits for both scoreboards to empty and every flit to be
-acknowledged, and then compares the register counters with the bench's own
-counts. Before any test the bench checks its own CRC and header refresh
+side once, in order and in the role it was sent in (header or data), and every
+slot that the far side sends must commit on ``tl_rx`` in the same way. A drain
+step at the end of each part stops new traffic, waits for both scoreboards to
+empty and every flit to be acknowledged, checks that the credit returns that
+reached the far side equal the buffers that the agent declared, and then
+compares the register counters with the bench's own counts. Before any test the bench checks its own CRC and header refresh
 against the reference model's vectors in ``tests/cases/``.
 
 Error injection
@@ -63,13 +105,18 @@ slots. It gives the flit's status as clean, corrected, uncorrectable or
 reserved, in the last beat or up to three cycles later, or gives none. After a
 corrected status it sends the copy, which is good or damaged again. A random
 draw damages half 0 or half 1 in six cases of ten and gives a corrected status
-in five of ten, with a damaged copy in one of five.
+in five of ten, with a damaged copy in one of five. A test can also cut a flit
+after its beat 0 or beat 2 with a cycle without a beat, and then send the
+whole flit again.
 
 Runs
 ----
 
-The runs take about 3 seconds together in Verilator, each under half a
-second, and pass in both simulators.
+The runs take about 11 seconds together in Verilator, the longest
+(``test=random``) about 3, and pass in both simulators. Sign-off allows twelve
+runs, so the tests of the specification's rules on data runs, link restarts
+and early commits are parts of existing runs where they fit, and
+``test=zero_line`` is the one run added for them.
 
 .. list-table::
    :header-rows: 1
@@ -118,31 +165,122 @@ second, and pass in both simulators.
        its verdict, a reset at an idle link, a reset right after a handshake
        with initialization flits in flight, initialization flits presented in
        cycles r+1 and r+2, one-cycle resets around the start of a replay, and
-       an uncorrectable status in cycle s+1 of a one-cycle reset.
-     - R4, R11, R12, R13, counterexamples 1 to 3
+       an uncorrectable status in cycle s+1 of a one-cycle reset. Once, the far
+       side's initialization flits carry credits in their reserved fields,
+       which the block must ignore. Then the far side reset alone while the
+       block sends lines, and the link reset alone while the transaction layer
+       holds unread messages (see below).
+     - R4, R11, R12, R13, R18, counterexamples 1 to 3
    * - ``test=rx_full``
      - Every receive buffer held, then a control flit damaged to read as the
        expected sequenced flit with slots, and a credit-only flit damaged to
-       show slots. Each early beat must be cancelled.
-     - R5
+       show slots. Each early beat must be cancelled. Then the early-commit
+       cases (see below).
+     - R5, R19
    * - ``test=backpressure``
      - Long stops of ``am_tx_ready`` (skid of 8 beats at most, ``tl_tx_ready``
        low), then random ready with far-side replays, random slots and gaps.
      -
    * - ``test=credits``
-     - Small grants (5, 7 and 9), use and return, receive buffers freed in
-       bursts, and a grant of 250 with a return past 255.
-     - R16
+     - Small pools declared by the far side (5, 7 and 9), use and return,
+       receive buffers freed in bursts, and a pool of 250 with a return past
+       255.
+     - R16, R18
    * - ``test=registers``
-     - Reset values, write strobes, read-only and unmapped addresses,
-       misaligned addresses (SLVERR), a write and a read presented together,
-       the ``ERROR`` bits and their clear, and the register reset alone in
-       mid-traffic with a read and a write in the first cycle after it.
+     - Reset values, write strobes, read-only and unmapped addresses (0x04
+       among them, in every order of address and data), misaligned addresses
+       (SLVERR), a write and a read presented together, the ``ERROR`` bits and
+       their clear, and the register reset alone in mid-traffic with a read and
+       a write in the first cycle after it.
+     - R18
+   * - ``test=random +seed=3``
+     - All of the above at random rates, in two parts (the second reseeded
+       with 4): idle cycles, gaps, damage in both directions, ``am_tx_ready``
+       low and freeing delays.
      -
-   * - ``test=random +seed=3``, ``+seed=4``
-     - All of the above at random rates: idle cycles, gaps, damage in both
-       directions, ``am_tx_ready`` low and freeing delays.
-     -
+   * - ``test=zero_line``
+     - Lines of zeros in both directions whose runs cross a beat, a half and a
+       flit boundary, then random lines in which half of the data slots have a
+       zero format nibble and a quarter are all zero.
+     - R17
+
+Data runs, link restarts and early commits
+------------------------------------------
+
+Three review findings (R17 to R19) changed the receive and transmit rules, and
+each has a directed test. Every run also carries lines in both directions,
+about half of the messages, so the counting of data slots is checked
+throughout. To see each test fail, we ran the bench against the RTL from
+before the change, in a scratch copy with a wrapper that adds the three new
+outputs (``tl_link_up`` from the link state, ``tl_rx_early`` from the early
+release, and ``tl_rx_commit`` as an early beat with no cancel after it). In a
+second copy the old ``CREDIT_GRANT`` reset value was set to 0, so that the
+initialization flits carried no credits and the later checks could be reached.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - case
+     - what the test checks
+     - first failure on the old RTL
+   * - zeroed line (R17), ``test=zero_line``
+     - The far side places a line of zeros after headers at slots 1, 4, 9 and
+       12 of new flits, so that the runs cross beats 0 and 1, the two halves,
+       beats 2 and 3, and two flits. Every zero data slot must be released
+       with its ``tl_rx_slot_valid`` bit set and commit as data. The
+       transaction layer then sends a zero line behind 0 to 17 messages
+       without data, in full beats into an idle link, and the far side must
+       see the 18 lines whole, with runs across a beat, a half and a flit.
+       Random lines with many zero nibbles follow in both directions.
+     - ``west edge: slot c268...01aa delivered, expected 0000...0000 (cycle
+       90)`` (the zero data slots were dropped, and the next header took their
+       place); toward the far side, ``far side: empty slot 2 of flit 1 inside
+       a run, expected 41a6...3460 (cycle 35)``.
+   * - far-end reset with a run half sent (R18), last parts of
+       ``test=link_reset``
+     - The far side is reset alone six times while both ends send only lines,
+       three times with ``am_tx_ready`` low for a few cycles so that the
+       staging queue holds beats. In four of the six the block's last flit
+       before the reset ended inside a run. Neither end may take a stale data
+       slot for a header after the restart, the block's initialization flits
+       must carry no credits, and the returns that reach the far side must
+       equal the buffers declared since the link came up.
+     - Unchanged RTL: ``far side: initialization flit carries credits 64 64
+       64, expected 0 (cycle 16)``. With the grant at 0: ``far side: block
+       returned 40 class 1 credits, only 33 were declared on tl_rx_crd_free
+       (cycle 2415)`` (a ``crd_free`` while the link was down was counted),
+       and ``west edge: class 0 transmit credits show 165, expected 128 (cycle
+       1205)`` (the reserved credit fields of an initialization flit were
+       taken).
+   * - own reset with unread slots (R18), last part of ``test=link_reset``
+     - With a pool of 16 messages per class, the transaction layer stops
+       reading until it holds at least 20 (22 in the last run), and the link
+       is reset for ten cycles. Inside the reset it reads for one cycle (12
+       buffers freed, their ``crd_free`` driven while ``tl_link_up`` is low).
+       After the restart the far side sends until the credits returned to it
+       run out, and every class must then hold exactly 16, never more.
+     - Unchanged RTL: the initialization flit's credits, as above. With the
+       grant at 0 this part was not reached within the 40 errors that a run
+       prints.
+   * - early beats (R19), last part of ``test=rx_full``
+     - A flit cut by a cycle without a beat after an early beat 0, and one
+       after an early beat 2, twice each: cancel in the next cycle, then the
+       whole flit is delivered once. Three flits with one slot in beat 0 and
+       nothing in beat 1: a commit in the next cycle without ``tl_rx_valid``.
+       A link reset whose first cycle follows an early beat on the port, three
+       times: cancel in that cycle, with every west output low from the next.
+     - ``west edge: tl_rx_valid 0 tl_rx_cancel 0 tl_rx_commit 1 after the
+       early beat of cycle 2900, expected a cancel in reset (cycle 2901)``.
+       The cut and lone-slot cases passed on the old RTL, which cancels in the
+       cycle after a missing beat and sends no cancel after a lone slot, and
+       with the wrapper's commit that reads as correct.
+       They failed on scratch changes of the new RTL instead (see below).
+   * - register 0x04 (R18), ``test=registers``
+     - The address reads 0 and ignores writes, with OKAY, in every order of
+       address and data and across the register reset.
+     - ``registers: 04 reads 00ffffff, expected 00000000 (mask ffffffff,
+       cycle 268)``.
 
 The five counterexamples of the specification's Protocol models section are
 tests as listed there. Counterexample 1 is the first part of
@@ -161,62 +299,90 @@ How the checks were seen to fail
 --------------------------------
 
 Every kind of check but two has failed on a bad input. The table gives, for
-each, a mutant of the last mutant run that it caught and the first line it
-printed.
+each, a mutant of the last mutant run that it caught, or a change that we made
+to a scratch copy of the RTL, and the first line it printed.
 
 .. list-table::
    :header-rows: 1
    :widths: 22 40 38
 
    * - check
-     - mutant
+     - bad input
      - first failure
    * - far side, CRC and format
-     - ``crc_gen`` partial parity bit inverted (11)
+     - ``crc_gen`` partial parity bit inverted (12)
      - ``far side: flit from the block fails its CRC (half 0 0, half 1 0, cycle 16)``
    * - transmit scoreboard
-     - packer slot count bit inverted (26)
-     - ``far side: slot 4 of flit 9 is 6de3...215d, expected f33a...255f (cycle 94)``
+     - staging lane valid bit stuck at 1 (0)
+     - ``far side: slot 0 of flit 59 is 8cbc...56a7, expected f19a...075b (cycle 510)``
+   * - far side, empty slot inside a run
+     - packer that takes slots past the last run end it holds (scratch change)
+     - ``far side: empty slot 8 of flit 1 inside a run, expected 04aa...533d (cycle 35)``
    * - far side, replay rules
      - timer compare inverted (94)
-     - ``far side: replay from 0 in cycle 34 without a request or timer``
+     - ``far side: replay from 0 in cycle 32 without a request or timer (timer started 35, acked 1)``
    * - far side, request served
      - ``field_req_valid`` stuck at 0 (109)
-     - ``far side: no replay from 115 after the request (cycle 1989)``
+     - ``far side: no replay from 61 after the request (cycle 1288)``
    * - far side, requests in headers
      - CRC pass stuck at 1 in ``request_served`` (90)
-     - ``far side: header with req_valid 0, the block's request stands since cycle 133``
+     - ``far side: header with req_valid 0, the block's request stands since cycle 220 (cycle 274)``
    * - far side, framing
      - ``rst_crc`` stuck at 0 (100)
-     - ``far side: beat without am_tx_first in cycle 3484``
-   * - far side, initialization grant
-     - register reset value bit inverted (19)
-     - ``far side: initialization grant 0 of class 2, expected 64 (cycle 16)``
-   * - receive predictor
-     - expected number bit stuck at 1 (3)
-     - ``west edge: tl_rx_valid 0 tl_rx_cancel 0, expected 1 0 (cycle 24)``
+     - ``far side: beat without am_tx_first in cycle 3466``
+   * - far side, initialization credits
+     - the RTL from before the change, whose ``CREDIT_GRANT`` resets to 0x404040
+     - ``far side: initialization flit carries credits 64 64 64, expected 0 (cycle 16)``
+   * - receive predictor, lanes
+     - a lane's place behind the run count stuck (16)
+     - ``west edge: released lanes 1111 0000...330c, expected 0111 0000...330c (cycle 1182)``
+   * - early beat, commit or cancel
+     - commit only together with a release (scratch change)
+     - ``west edge: early beat of cycle 533 got neither commit nor cancel``
+   * - early beat, cycle without a beat
+     - a missing beat read as a commit (scratch change)
+     - ``west edge: tl_rx_valid 0 tl_rx_cancel 0 tl_rx_commit 1, expected 0 1 0 (cycle 710)``
+   * - early beat, link reset
+     - the cancel register reset with the link (scratch change)
+     - ``west edge: tl_rx_valid 0 tl_rx_cancel 0 tl_rx_commit 0 after the early beat of cycle 990, expected a cancel in reset (cycle 991)``
+   * - ``tl_link_up``
+     - receive CRC partial parity bit inverted (14)
+     - ``west edge: tl_link_up 0, expected 1 (cycle 22)``
    * - transmit credit counts
      - used-credit bit inverted (7)
-     - ``west edge: class 1 transmit credits show 127, expected 128 (cycle 23)``
+     - ``west edge: class 1 transmit credits show 127, expected 128 (cycle 25)``
+   * - declared receive buffers
+     - ``crd_free`` counted whatever ``tl_link_up`` was (scratch change)
+     - ``far side: block returned 36 class 1 credits, only 32 were declared on tl_rx_crd_free (cycle 2414)``
    * - register values
      - write enable of ``REPLAY_LIMIT`` stuck at 1 (106)
-     - ``registers: 0c reads 000000ff, expected 00000008``
+     - ``registers: 0c reads 000000ff, expected 00000008 (mask ffffffff, cycle 592)``
    * - AXI4-Lite monitor
      - ``reg_rst_n_q`` inverted (95)
      - ``registers: AXI handshake output high in reset (reg cycle 3)``
    * - drain at the end of a part
      - ``ret_take`` inverted (104)
-     - ``far side flits 75 to 75 never acknowledged``
+     - ``far side flits 149 to 150 never acknowledged``
    * - directed checks of a test
      - ``apply_ack_next`` stuck at 1 (92)
-     - ``no replay from the new acked once am_tx_ready returned``
+     - ``far side: new flit 181 after replayed flit 178 with 180 acknowledged (cycle 1396)``
+
+The scratch changes were made to a copy of an earlier state of the new RTL,
+and built with the RTL's own assertions left out,
+since several of them catch the same faults first. One more scratch change
+was caught: the committed count of data slots left uncleared by an
+initialization flit (``test=link_reset`` in the far-end reset part, ``west
+edge: tl_rx_valid 1 tl_rx_cancel 0 tl_rx_commit 0, expected 0 0 0 (cycle
+5469)``). The packer change was caught by ``test=zero_line`` and
+``test=random`` but not by ``test=workload``, where every run is whole when
+the packer looks.
 
 No mutant of that draw tripped the latency check, the skid check or the
 watchdog. We ran the latency check against a copy of the design with one more
 register behind the east output register. ``test=latency`` then failed with
 ``far side: slot 0 of flit 0 left 5 cycles after it was taken (cycle 73)``
 and printed ``FIGURE latency_tx_cycles 6``, and the latency script reported
-the miss. With three extra registers the longest skid that
+the miss. (That copy was of the RTL before the rules on data runs.) With three extra registers the longest skid that
 ``test=backpressure`` measured was 8 beats, still within the limit, against 6
 for the design itself. The skid check and the watchdog have therefore not
 been seen to fail.
@@ -226,51 +392,34 @@ Mutants
 
 ``signoff run signoff/cxl_link.toml --only mutants`` draws 30 mutants over all
 modules and 20 more in control logic, and the bars are 26 and 14 caught. Our
-last run (signoff 1.6d, default seed) gave:
+last run (signoff 1.6d, default seed), on the RTL with data runs, link
+restarts and early commits, gave:
 
 ================ ========= =========== ========== ===========
 draw             mutants   caught      equivalent survivors
 ================ ========= =========== ========== ===========
-all modules      30        29 (96.7%)  1          1
+all modules      30        30 (100%)   1          0
 control logic    20        20 (100%)   0          0
 ================ ========= =========== ========== ===========
 
-The run before the last tests were added caught 28 and 17. Four of its
-survivors are now caught by tests written for them:
-
-- 17, a missing FEC status never taken as uncorrectable. ``test=crc_errors``
-  now sends failed flits with no status at all.
-- 92, a partial acknowledgment taken as one that frees every flit.
-  ``test=replay`` now acknowledges part of the buffer while a timer replay is
-  held by ``am_tx_ready``, and the replay must start from the new ``acked``.
-- 102, a replay that ends when an acknowledgment passes its pointer without
-  reaching ``next``. ``test=replay`` now acknowledges ten of twelve flits
-  while their replay is under way, at four phases, and the replay must reach
-  the last flit sent. At the one phase that the far side's flits had taken
-  before, the packer's next take recomputed the replay state and hid the
-  fault.
-- 105, the receive framing and FEC status registers left out of the link
-  reset. ``test=link_reset`` now presents an uncorrectable status in cycle s+1
-  of a one-cycle reset, which must not set ``ERROR`` bit 2.
-
-Mutant 14, a clock gate enable stuck at 1, was proved to change no output.
-The one survivor is described under Known misses.
+The draw follows the RTL's text, so it changed with the new rules. Mutant 1,
+a stuck bit in the lane count of beat 3 in the unpacker, was proved to change
+no output and replaced. Mutants 14 and 25, in the receive CRC, were caught
+first by the check of ``tl_link_up``, and 16 and 18, in the receive lane
+roles, by the predicted lanes. A run on an earlier state of the new RTL drew
+three mutants in the packer and the staging queue that the far side's check
+for an empty slot inside a run caught first. The run before the new rules
+caught 29 and 20, and its one survivor, a reset value bit of the transmit
+data-credit count, is not in the new draw.
 
 Known misses
 ------------
 
-Mutant 29 inverts bit 2 of the reset value of the transmit data-credit count
-in ``link_credit``. No test can show it. The count is loaded with the grant
-of the first initialization flit that the block accepts, one cycle after its
-verdict, and the link cannot come up before that. Until then the port and
-``TX_CREDITS`` read 0 whatever the count holds. The equivalence proof that
-would replace it ended at its time limit without an answer.
+No mutant of the last draw survived. Other limits of the bench:
 
-Other limits of the bench:
-
-- The grant at link-up and the zero credits at link-down are due one cycle
-  after a credit return of the same verdict would show. The credit check also
-  accepts them in the cycle of that return.
+- The credits and ``tl_link_up`` at link-up and link-down are due one cycle
+  after a credit return of the same verdict would show. The checks also
+  accept them in the cycle of that return.
 - ``REPLAYS`` is checked exactly only when the far side raised no request.
   A replay that a new request restarts at the flit that was next anyway, or
   that an acknowledgment ends before it sends anything, cannot be seen on
@@ -285,7 +434,20 @@ Other limits of the bench:
 - A flit with no FEC status is outside the PHY's rules in the interface
   description. ``test=crc_errors`` sends three on purpose, and the receive
   predictor accepts a missing status only while that test allows it.
+- A flit cut by a cycle without a beat is predicted to count no CRC failure
+  and to raise no request, since the specification states only the cancel.
+  A new first beat in place of beat 1 or 3, the other case that ends a flit,
+  is never sent.
+- When the block goes down while one of its flits leaves, the slots that it
+  had not yet placed are lost and their places go out empty. The far side
+  drops such a flit and compares its slots only up to the first place that
+  differs, so an empty place inside a run of a flit that is lost anyway is not
+  reported.
+- The own-reset case with unread slots was seen to fail on the old RTL only
+  through its initialization credits, and not on the part itself.
+- About half of all messages carry a line, and the mapping of format codes to
+  credit classes (1 to 3, 4 to 7, 8 to 15) is the bench's own.
 - Counterexample 3 passes because the bench's physical link drops what is in
   flight at a link reset. The block cannot enforce that rule itself.
 - Scan shift is not run by this bench.
-- The random runs use two seeds.
+- The random run uses two seeds, 3 and 4, in one run.
