@@ -133,6 +133,8 @@ end;
 procedure deliver(src : node_t; id : id_t; half : half_t);
 begin
   alias s : score[src] do
+    -- the transaction layers start again after a restart, so nothing from before it arrives
+    assert !s.lost[id] "a flit discarded at a restart delivered after it";
     if half = 0 then
       assert id > s.last "half 0 delivered twice or out of order";
       for i : id_t do

@@ -80,6 +80,7 @@ var
   half0_done : boolean;
   cur_drop   : boolean;     -- this flit is a copy that is dropped whole
   cur_copy   : boolean;     -- this flit is a corrected copy being checked
+  cur_next   : step_t;      -- next beat of the flit in the verdict stage, 4: none
   cur_rel0   : boolean;     -- beat 0 released ahead of its verdict
   cur_h0ok   : boolean;     -- half 0 of this copy passed and showed the expected number
   cur_rel2   : boolean;
@@ -115,7 +116,7 @@ var
   tl_pending   : boolean;
   tl_pend_seq  : seq_t;
   tl_pend_beat : beat_t;
-  tl_seq       : far_t;      -- next beat the transaction layer may commit
+  tl_seq       : far_t;      -- next beat with slots that the transaction layer may take
   tl_beat      : beat_t;
   far_got      : near_t;     -- our flits delivered at the far end
 
@@ -149,32 +150,66 @@ begin
   return h;
 end;
 
+-- Slots of the far end's flits. Each half has one beat with slots and one without, in both
+-- orders, so that an early beat meets a second beat with nothing to release and a beat
+-- without slots is neither released nor followed by a commit.
+
+function has_slot(s : seq_t; b : beat_t) : boolean;
+begin
+  return !((s = 0 & (b = 1 | b = 2)) | (s = 1 & (b = 0 | b = 3)));
+end;
+
+procedure tl_step();
+begin
+  if tl_beat = 3 then
+    tl_seq := tl_seq + 1;
+    tl_beat := 0;
+  else
+    tl_beat := tl_beat + 1;
+  endif;
+end;
+
+procedure tl_advance();
+begin
+  tl_step();
+  while tl_seq < FAR_COUNT & !has_slot(tl_seq, tl_beat) do
+    tl_step();
+  end;
+end;
+
 -- Transaction layer at the west edge
 
-procedure west_out(valid : boolean; cancel : boolean; seq : seq_t; beat : beat_t);
+procedure west_out(valid : boolean; early : boolean; commit : boolean; cancel : boolean;
+                   seq : seq_t; beat : beat_t);
 begin
   assert !(valid & cancel) "tl_rx_valid and tl_rx_cancel together";
+  assert !(commit & cancel) "tl_rx_commit and tl_rx_cancel together";
+  assert valid | !early "tl_rx_early without tl_rx_valid";
   if tl_pending then
-    assert cancel | (valid & (beat = 1 | beat = 3)) "early beat neither committed nor cancelled";
+    assert commit | cancel "early beat neither committed nor cancelled";
+  else
+    assert !commit & !cancel "commit or cancel without an early beat";
   endif;
-  if cancel then
-    assert tl_pending "cancel without an early beat";
-    tl_pending := false;
+  if commit then
+    assert tl_pend_seq = tl_seq & tl_pend_beat = tl_beat "beats committed out of order, twice or with a gap";
+    tl_advance();
+    if !valid then
+      cover "commit with nothing to release" true;
+    endif;
   endif;
+  tl_pending := false;
   if valid then
-    if beat = 0 | beat = 2 then
+    if early then
+      assert beat = 0 | beat = 2 "early release of a verdict beat";
       tl_pending := true;
       tl_pend_seq := seq;
       tl_pend_beat := beat;
     else
-      assert tl_pending & tl_pend_seq = seq & tl_pend_beat + 1 = beat "commit without its early beat";
-      assert seq = tl_seq & tl_pend_beat = tl_beat "beats committed out of order, twice or with a gap";
-      tl_pending := false;
-      if beat = 3 then
-        tl_seq := tl_seq + 1;
-        tl_beat := 0;
-      else
-        tl_beat := 2;
+      assert beat = 1 | beat = 3 "beat released without its verdict";
+      assert seq = tl_seq & beat = tl_beat "beats committed out of order, twice or with a gap";
+      tl_advance();
+      if !commit then
+        cover "verdict beat released without an early beat" true;
       endif;
     endif;
   endif;
@@ -244,9 +279,17 @@ end;
 procedure verdict();
 var x : rx_beat_t;
 var show : boolean;
+var first : boolean;
 begin
   x := r2;
   if x.valid then
+    assert x.beat = 0 | x.beat = cur_next "beat outside a flit";
+    if x.beat = 3 then
+      cur_next := 4;
+    else
+      cur_next := x.beat + 1;
+    endif;
+
     switch x.beat
     case 0:
       if x.copy then
@@ -261,19 +304,20 @@ begin
       cur_failed := false;
       cur_h0ok := false;
       cur_rel2 := false;
+      -- a corrupted header that shows the expected number releases garbage slots
       if x.bad then
         show := x.garbage;
       else
-        show := x.kind = SEQUENCED & x.seq = expected;
+        show := x.kind = SEQUENCED & x.seq = expected & has_slot(x.seq, 0);
       endif;
       cur_rel0 := show & !half0_done & !cur_drop;
-      west_out(cur_rel0, false, x.seq, 0);
+      west_out(cur_rel0, cur_rel0, false, false, x.seq, 0);
 
     case 1:
       if cur_drop then
-        west_out(false, false, x.seq, 1);
+        west_out(false, false, false, false, x.seq, 1);
       elsif x.bad then
-        west_out(false, cur_rel0, x.seq, 1);
+        west_out(false, false, false, cur_rel0, x.seq, 1);
         cur_failed := true;
       else
         take_ack(x.header.ack);
@@ -284,15 +328,14 @@ begin
               req_valid := false;
               undefine req_seq;
             endif;
-            if !half0_done then
-              assert cur_rel0 "half 0 delivered without its early beat";
-              half0_done := true;
-            endif;
-            west_out(cur_rel0, false, x.seq, 1);
+            first := !half0_done;
+            assert cur_rel0 = (first & has_slot(x.seq, 0)) "half 0 delivered without its early beat";
+            half0_done := true;
+            west_out(first & has_slot(x.seq, 1), false, cur_rel0, false, x.seq, 1);
             cur_h0ok := true;
           else
             assert !cur_rel0 "early beat of a flit that is not expected";
-            west_out(false, false, x.seq, 1);
+            west_out(false, false, false, false, x.seq, 1);
             if dist(expected, x.seq) <= BEHIND_MAX then
               header_due := true;
             elsif !req_valid then
@@ -300,32 +343,47 @@ begin
             endif;
           endif;
         else
-          west_out(false, cur_rel0, x.seq, 1);
+          west_out(false, false, false, cur_rel0, x.seq, 1);
         endif;
       endif;
+      cur_rel0 := false;
 
     case 2:
-      cur_rel2 := cur_h0ok;
-      west_out(cur_rel2, false, x.seq, 2);
+      cur_rel2 := cur_h0ok & has_slot(x.seq, 2);
+      west_out(cur_rel2, cur_rel2, false, false, x.seq, 2);
 
     case 3:
       if cur_h0ok & x.bad then
-        west_out(false, cur_rel2, x.seq, 3);
+        west_out(false, false, false, cur_rel2, x.seq, 3);
         cur_failed := true;
       elsif cur_h0ok then
-        west_out(true, false, x.seq, 3);
+        west_out(has_slot(x.seq, 3), false, cur_rel2, false, x.seq, 3);
         expected := bump(expected);
         half0_done := false;
       else
-        west_out(false, false, x.seq, 3);
+        west_out(false, false, false, false, x.seq, 3);
       endif;
+      cur_rel2 := false;
       -- a corrected copy gets no status of its own
       if cur_copy & cur_failed then
         request();
       endif;
     endswitch;
+
+  -- a cycle without a beat ends the flit in progress and cancels its early beat
   else
-    west_out(false, false, 0, 0);
+    if cur_next = 1 | cur_next = 3 then
+      if cur_rel0 | cur_rel2 then
+        cover "early beat cancelled by a cycle without a beat" true;
+      endif;
+      west_out(false, false, false, cur_rel0 | cur_rel2, 0, 0);
+    else
+      west_out(false, false, false, false, 0, 0);
+    endif;
+    cur_next := 4;
+    cur_rel0 := false;
+    cur_rel2 := false;
+    cur_h0ok := false;
   endif;
 
   -- FEC status of the last raw flit, in the cycle of its beat 3 or later
@@ -417,12 +475,22 @@ end;
 -- Far transmitter and PHY: the beat on am_rx this cycle
 
 procedure far_send(var w : rx_beat_t; go : boolean; bad0 : boolean; bad1 : boolean;
-                   garbage : boolean; fec : fec_t; late : boolean);
+                   garbage : boolean; fec : fec_t; late : boolean; cut : boolean);
 var start : boolean;
 begin
   undefine w;
   w.valid := false;
   w.fec_valid := false;
+
+  -- The PHY leaves out a cycle inside a flit, which ends it. The far end's replay timer,
+  -- taken to expire at once, resends from its oldest unacknowledged flit.
+  if cut then
+    faults := faults + 1;
+    far_step := 4;
+    far_replaying := true;
+    far_replay_seq := far_acked;
+    return;
+  endif;
 
   if far_status_due then
     w.fec_valid := true;
@@ -717,6 +785,7 @@ begin
   half0_done := false;
   cur_drop := false;
   cur_copy := false;
+  cur_next := 4;
   cur_rel0 := false;
   cur_h0ok := false;
   cur_rel2 := false;
@@ -752,10 +821,14 @@ end;
 -- One clock cycle. The far end's choices, the PHY's faults and FEC status,
 -- our transaction layer and our replay timer are the inputs.
 ruleset go : boolean; bad0 : boolean; bad1 : boolean; garbage : boolean;
-        fec : fec_t; late : boolean; offer : boolean; timer : boolean do
+        fec : fec_t; late : boolean; offer : boolean; timer : boolean; cut : boolean do
   rule "clock"
+    -- a cycle left out before beat 1 or 3 of a good raw sequenced flit
+    (cut -> ((far_step = 1 | far_step = 3) & !far_status_due & !far_flit.copy & far_flit.kind = SEQUENCED
+             & !far_flit.bad & !far_bad1 & faults < FAULT_MAX & !go & !bad0 & !bad1 & !garbage
+             & fec = CLEAN & !late))
     -- faults and flit choices only where a far flit can start
-    ((far_step = 4 & !far_status_due) | (!bad0 & !bad1 & !garbage))
+    & ((far_step = 4 & !far_status_due) | (!bad0 & !bad1 & !garbage))
     & (bad0 | !garbage)
     & faults + ones(bad0, bad1) <= FAULT_MAX
     -- status only with the last beat of a raw flit
@@ -766,7 +839,7 @@ ruleset go : boolean; bad0 : boolean; bad1 : boolean; garbage : boolean;
   ==>
   var w : rx_beat_t;
   begin
-    far_send(w, go, bad0, bad1, garbage, fec, late);
+    far_send(w, go, bad0, bad1, garbage, fec, late, cut);
     far_receive();
     transmit(offer, timer);
     verdict();

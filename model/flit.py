@@ -64,8 +64,35 @@ def slot_offset(index):
     return 128 + SLOT_BYTES * (index - 7)
 
 
-def slot_present(slot):
-    return slot[0] & 0xF != 0
+# Bits 3:0 of a slot outside a data run: 0 empty, 1 to 7 a message, 8 to 15 a message
+# followed by the four data slots of one line
+RUN_DATA_SLOTS = 4
+
+
+def format_code(slot):
+    return slot[0] & 0xF
+
+
+def opens_run(slot):
+    return format_code(slot) >= 8
+
+
+# Roles of slots in flit order, starting with `due` data slots still owed to an open run.
+# Returns the present flags, whether each slot ends its run, and the count after the last.
+def slot_roles(slots, due):
+    present = []
+    ends = []
+    for slot in slots:
+        if due:
+            due -= 1
+            present.append(True)
+            ends.append(due == 0)
+        else:
+            present.append(format_code(slot) != 0)
+            if opens_run(slot):
+                due = RUN_DATA_SLOTS
+            ends.append(due == 0)
+    return present, ends, due
 
 
 def header_of(flit):
@@ -98,8 +125,9 @@ def build(header, slots=()):
     return fill_crc(flit)
 
 
-def released_slots(flit, beat):
-    return [slot_of(flit, index) for index in RX_BEAT_SLOTS[beat] if slot_present(slot_of(flit, index))]
+# Whole slots of one received beat, lane by lane
+def beat_lanes(flit, beat):
+    return [slot_of(flit, index) for index in RX_BEAT_SLOTS[beat]]
 
 
 # Hex text as the testbench reads it: one 2048-bit word, byte 0 in bits 7:0

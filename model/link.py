@@ -10,20 +10,20 @@ CYCLES_PER_FLIT = 4
 
 class Link:
 
-    def __init__(self, grant=(64, 64, 64), replay_timer=0x800, replay_limit=8):
-        self.grant = grant
+    def __init__(self, replay_timer=0x800, replay_limit=8):
         self.replay_timer = max(replay_timer, 256)
         self.replay_limit = replay_limit
         self.link_resets = 0
+        self.up = False
+        self.changes = 0
         self.reset()
 
     # Link reset: everything but the configuration is lost
     def reset(self):
         self.link_resets += 1
-        self.up = False
+        self.set_up(False)
         self.init_seen = False
         self.credits = [0, 0, 0]
-        self.far_grant = (0, 0, 0)
         self.buffer = [None] * BUFFER_FLITS
         self.packer = Packer()
         self.unpacker = Unpacker()
@@ -31,8 +31,9 @@ class Link:
         self.error = 0
         self.restart()
 
-    # Pointers, replay state, credit returns and the receiver's numbering start again from 0.
-    # Queued slots are dropped as well, because the credits that they used belong to the old grant.
+    # Pointers, replay state, credit returns, the run counts and the receiver's numbering start
+    # again from 0. Queued slots are dropped as well, because the credits that they used belong
+    # to the far end's old buffers.
     def restart(self):
         self.next = 0
         self.acked = 0
@@ -43,6 +44,16 @@ class Link:
         self.consecutive = 0
         self.packer.restart()
         self.unpacker.restart()
+
+    # tl_link_up. changes counts its edges, so that a transaction layer that looks only now
+    # and then still sees a restart.
+    def link_up(self):
+        return self.up
+
+    def set_up(self, up):
+        if up != self.up:
+            self.changes += 1
+        self.up = up
 
     # Transaction layer, transmit
     def ready(self):
@@ -56,9 +67,11 @@ class Link:
             raise ValueError("transmit credits overdrawn")
         self.packer.take(slots)
 
-    # Transaction layer, receive buffers emptied
+    # Transaction layer, receive buffers declared free. crd_free counts only while the link
+    # is up, so the credit-return counters hold 0 while it is down.
     def free(self, counts):
-        self.packer.free(counts)
+        if self.up:
+            self.packer.free(counts)
 
     def header(self):
         request = self.unpacker.request
@@ -88,7 +101,7 @@ class Link:
         kind = self.packer.choose(self.up, self.replay_at is not None, room, header.ack)
 
         if kind == INIT:
-            return self.packer.initialization(int(self.init_seen), self.grant)
+            return self.packer.initialization(int(self.init_seen))
         if kind == "replay":
             data = self.packer.replay(self.buffer[self.replay_at % BUFFER_FLITS], header)
             self.replay_at = (self.replay_at + 1) % 1024
@@ -160,25 +173,25 @@ class Link:
         self.credits = [min(held + count, 255) for held, count in zip(self.credits, header.credits())]
 
     # An up block that gets init_ack 1 keeps its state but answers with a header, because
-    # the far end may be down and waiting for a sequenced or control flit
+    # the far end may be down and waiting for a sequenced or control flit. The credit fields
+    # of an initialization flit are ignored.
     def take_init(self, header):
         if self.up and header.init_ack:
             self.packer.mark_due()
             return
         coming_up = not self.up and bool(header.init_ack)
         self.restart()
-        self.up = False
+        self.set_up(False)
         self.credits = [0, 0, 0]
-        self.far_grant = header.credits()
         self.init_seen = True
         if coming_up:
             self.come_up()
 
-    # The grant is taken only here, so that a second initialization flit received while down
-    # cannot add it again
+    # Transmit credits start from 0 and count only the returns received from here on,
+    # beginning with those of the flit that brings the link up
     def come_up(self):
-        self.up = True
-        self.credits = list(self.far_grant)
+        self.set_up(True)
+        self.credits = [0, 0, 0]
 
     # A block that is down but has seen an initialization flit comes up on any other flit
     def take_live(self):

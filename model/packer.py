@@ -13,9 +13,11 @@ class Packer:
         self.restart()
 
     # Link initialization clears the queued slots and the credit returns, and the receiver's
-    # expected number starts again at 0, which counts as sent
+    # expected number starts again at 0, which counts as sent. due counts the data slots that
+    # the run at the head of the slot FIFO still owes, and a restart drops a half-sent run.
     def restart(self):
         self.slots = deque()
+        self.due = 0
         self.returns = [0, 0, 0]
         self.ack_sent = 0
 
@@ -27,8 +29,21 @@ class Packer:
     def header_due(self):
         return self.ack_sent is None
 
+    # Invalid lanes (None) are skipped
     def take(self, slots):
-        self.slots.extend(slots)
+        self.slots.extend(slot for slot in slots if slot is not None)
+
+    # Slots that may leave now: those up to and including the last run end held, so that a
+    # header with data leaves only when its whole run is here
+    def ready_slots(self):
+        _, ends, _ = flit.slot_roles(self.slots, self.due)
+        last = max((index for index, end in enumerate(ends) if end), default=-1)
+        return last + 1
+
+    def pop(self, count):
+        taken = [self.slots.popleft() for _ in range(count)]
+        _, _, self.due = flit.slot_roles(taken, self.due)
+        return taken
 
     def free(self, counts):
         self.returns = [total + count for total, count in zip(self.returns, counts)]
@@ -39,23 +54,23 @@ class Packer:
             return INIT
         if replaying:
             return "replay"
-        if room and (self.slots or any(self.returns)):
+        if room and (self.ready_slots() or any(self.returns)):
             return SEQUENCED
         if ack != self.ack_sent:
             return CONTROL
         return None
 
-    def initialization(self, init_ack, grant):
-        header = Header(INIT, init_ack=init_ack)
-        header.crd_req, header.crd_rsp, header.crd_data = grant
-        return flit.build(header)
+    # The credit fields of an initialization flit are reserved and sent as 0
+    def initialization(self, init_ack):
+        return flit.build(Header(INIT, init_ack=init_ack))
 
     def control(self, header):
         header.type = CONTROL
         self.ack_sent = header.ack
         return flit.build(header)
 
-    # A slot that arrives while the flit is built joins its next beat
+    # A slot that arrives while the flit is built joins its next beat. Each beat takes at most
+    # its capacity, and a run cut by the capacity goes on in the next beat or flit.
     def sequenced(self, header, seq, during):
         header.type = SEQUENCED
         header.seq = seq
@@ -68,9 +83,9 @@ class Packer:
         for beat, lanes in enumerate(flit.TX_BEAT_SLOTS):
             if beat:
                 during(beat - 1)
-            for index in lanes:
-                if self.slots:
-                    slots[index] = self.slots.popleft()
+            taken = self.pop(min(len(lanes), self.ready_slots()))
+            for index, slot in zip(lanes, taken):
+                slots[index] = slot
         return flit.build(header, slots)
 
     def replay(self, stored, header):

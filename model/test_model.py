@@ -10,9 +10,10 @@ from model import crc, flit, gen_cases
 from model.flit import CONTROL, INIT, SEQUENCED, Header
 from model.link import Link
 from model.packer import corrected_crc, refresh, refresh_header
-from model.unpacker import CANCEL, CLEAN, CORRECTED, UNCORRECTABLE
+from model.unpacker import CLEAN, CORRECTED, IDLE, UNCORRECTABLE, Cycle
 
-GRANT = (64, 64, 64)
+POOL = [64, 64, 64]
+CODES = (1, 2, 3, 8, 12, 15)
 
 
 # Long division over GF(2), written apart from the shift register on purpose
@@ -132,18 +133,20 @@ class ReceiveTest(unittest.TestCase):
 
     def test_in_order(self):
         cycles = self.link.receive(self.sequenced(0, ack=4))
-        self.assertEqual([len(beat) for beat in cycles], [3, 4, 4, 3])
+        self.assertEqual([len(cycle.slots) for cycle in cycles], [3, 4, 4, 3])
+        self.assertEqual([(cycle.early, cycle.commit) for cycle in cycles],
+                         [(True, False), (False, True), (True, False), (False, True)])
         self.assertEqual((self.link.unpacker.expected, self.link.acked), (1, 4))
 
     def test_duplicate_marks_ack_due(self):
         self.link.receive(self.sequenced(0))
         self.link.packer.ack_sent = 1
-        self.assertEqual(self.link.receive(self.sequenced(0)), [None] * 4)
+        self.assertEqual(self.link.receive(self.sequenced(0)), [IDLE] * 4)
         self.assertIsNone(self.link.packer.ack_sent)
         self.assertIsNone(self.link.unpacker.request)
 
     def test_ahead_requests_replay(self):
-        self.assertEqual(self.link.receive(self.sequenced(2)), [None] * 4)
+        self.assertEqual(self.link.receive(self.sequenced(2)), [IDLE] * 4)
         self.assertEqual(self.link.unpacker.request, (0, 1))
         self.link.receive(self.sequenced(3))
         self.assertEqual(self.link.unpacker.request, (0, 1))
@@ -156,12 +159,204 @@ class ReceiveTest(unittest.TestCase):
 
     def test_corrected_copy_of_good_flit_dropped(self):
         self.link.receive(self.sequenced(0), status=CORRECTED)
-        self.assertEqual(self.link.receive(self.sequenced(1), corrected=True), [None] * 4)
+        self.assertEqual(self.link.receive(self.sequenced(1), corrected=True), [IDLE] * 4)
         self.assertEqual(self.link.unpacker.expected, 1)
 
 
-def init_flit(init_ack, grant=GRANT):
-    return flit.build(Header(INIT, init_ack=init_ack, crd_req=grant[0], crd_rsp=grant[1], crd_data=grant[2]))
+def message(number, code=1):
+    return numbered_slot(0, number, code=code)
+
+
+def line_slot(first, rest=0):
+    return bytes([first]) + bytes([rest]) * (flit.SLOT_BYTES - 1)
+
+
+ZERO = bytes(flit.SLOT_BYTES)
+
+
+# Data slots are found by counting from their header, whatever their bits
+class SlotRunTest(unittest.TestCase):
+
+    def setUp(self):
+        self.link = Link()
+        self.link.up = self.link.init_seen = True
+        self.link.next = 10
+
+    def test_roles(self):
+        slots = [message(1), message(2, code=8), ZERO, line_slot(9), ZERO, line_slot(0, 5), ZERO, message(3, code=15)]
+        present, ends, due = flit.slot_roles(slots, 0)
+        self.assertEqual(present, [True] * 6 + [False, True])
+        self.assertEqual(ends, [True, False, False, False, False, True, True, False])
+        self.assertEqual(due, 4)
+        self.assertEqual(flit.slot_roles([ZERO, ZERO], 3), ([True, True], [False, False], 1))
+
+    # A read response for a zeroed line: a header and four zero slots, all delivered
+    def test_zeroed_line(self):
+        slots = [message(1, code=8), ZERO, ZERO, ZERO, ZERO, message(2)]
+        cycles = self.link.receive(flit.build(Header(SEQUENCED, seq=0), slots))
+        self.assertEqual(cycles[0], Cycle(tuple(slots[:3]), 0b111, early=True))
+        self.assertEqual(cycles[1], Cycle(tuple(slots[3:]), 0b111, commit=True))
+        self.assertEqual(cycles[2:], [IDLE, IDLE])
+        self.assertEqual(self.link.unpacker.run_due, 0)
+
+        # and the packer sends it as it was offered
+        sender = up_link()
+        sender.offer(slots, (1, 0, 1))
+        data = sender.transmit()
+        self.assertEqual([flit.slot_of(data, index) for index in range(6)], slots)
+
+    # Runs across beats 0 and 1, across the halves, and from the last slot into the next flit
+    def test_runs_cross_beats_halves_and_flits(self):
+        stream = [message(0), message(1, code=8), ZERO, ZERO, line_slot(0x10), ZERO,
+                  message(2, code=12), line_slot(0xF), ZERO, ZERO, line_slot(8, 8),
+                  message(3), message(4, code=9), ZERO, ZERO, line_slot(0xA0), ZERO, message(5)]
+        sender = up_link()
+        sender.offer(stream, (4, 0, 3))
+        first = sender.transmit()
+        second = sender.transmit()
+        self.assertEqual([flit.slot_of(first, index) for index in range(flit.SLOTS)], stream[:14])
+        self.assertEqual([flit.slot_of(second, index) for index in range(4)], stream[14:])
+        self.assertEqual(flit.slot_of(second, 4), ZERO)
+
+        # A control flit and a replayed duplicate between the two do not break the run
+        delivered = []
+        for data in (first, control_flit(), first, second):
+            cycles = self.link.receive(data)
+            delivered += [slot for cycle in cycles for slot in cycle.slots]
+        self.assertEqual(delivered, stream)
+        self.assertEqual(self.link.unpacker.run_due, 0)
+
+    # A header with data leaves only when its whole run is held, so no empty slot falls inside a run
+    def test_packer_takes_up_to_last_run_end(self):
+        sender = up_link()
+        sender.offer([message(0, code=8), ZERO, ZERO], (0, 0, 1))
+        self.assertEqual(sender.packer.ready_slots(), 0)
+        self.assertIsNone(sender.transmit())
+
+        sender.offer([None, message(1, code=3)])
+        self.assertEqual(sender.packer.ready_slots(), 0)
+        sender.offer([ZERO, message(2, code=13)], (0, 0, 1))
+        self.assertEqual(sender.packer.ready_slots(), 5)
+
+        # The rest of the second run arrives while the flit is built, in two transaction-layer
+        # beats, so beat 1 sends only what ends the first run
+        rest = [[line_slot(0), ZERO], [ZERO, ZERO, message(3)]]
+        data = sender.transmit(during=lambda beat: beat < 2 and sender.offer(rest[beat]))
+        slots = [flit.slot_of(data, index) for index in range(flit.SLOTS)]
+        self.assertEqual(slots[:7], [message(0, code=8), ZERO, ZERO, message(1, code=3), ZERO, ZERO, ZERO])
+        self.assertEqual(slots[7:], [message(2, code=13), line_slot(0), ZERO, ZERO, ZERO, message(3), ZERO])
+        present, _, due = flit.slot_roles(slots, 0)
+        self.assertEqual((present, due), ([True] * 5 + [False] * 2 + [True] * 6 + [False], 0))
+
+        # A run cut by a beat's capacity goes on in the next beat
+        sender.offer([message(4), message(5), message(6, code=8), ZERO, ZERO, ZERO, ZERO], (2, 0, 1))
+        data = sender.transmit()
+        slots = [flit.slot_of(data, index) for index in range(flit.SLOTS)]
+        self.assertEqual(flit.slot_roles(slots, 0)[0], [True] * 7 + [False] * 7)
+
+    # Flit 0's half 0 is delivered with a run that goes on into half 1, half 1 fails and the
+    # replayed copy counts beat 2 from the committed count
+    def test_failed_half1_replayed_with_run_across_halves(self):
+        run = [message(5, code=8), ZERO, ZERO, line_slot(9, 1), ZERO]
+        slots = [message(n) for n in range(5)] + run + [message(6, code=2)]
+        data = flit.build(Header(SEQUENCED, seq=0), slots)
+        damaged = bytearray(data)
+        damaged[200] ^= 0x10
+
+        cycles = self.link.receive(damaged, status=UNCORRECTABLE)
+        self.assertEqual(cycles[1], Cycle(tuple(slots[3:7]), 0b1111, commit=True))
+        self.assertEqual(cycles[2], Cycle(tuple(slots[7:11]), 0b1111, early=True))
+        self.assertEqual(cycles[3], Cycle(cancel=True))
+        self.assertEqual((self.link.unpacker.run_due, self.link.unpacker.half0_done), (3, True))
+
+        cycles = self.link.receive(data)
+        self.assertEqual(cycles[:2], [IDLE, IDLE])
+        self.assertEqual(cycles[2], Cycle(tuple(slots[7:11]), 0b1111, early=True))
+        self.assertEqual(cycles[3], Cycle(commit=True))
+        self.assertEqual((self.link.unpacker.run_due, self.link.unpacker.expected), (0, 1))
+
+    # A run crosses into flit 1, whose half 0 fails and is taken from the corrected copy
+    def test_corrected_copy_counts_from_committed(self):
+        first = [message(n) for n in range(12)] + [message(12, code=8), ZERO]
+        second = [ZERO, line_slot(0xF), ZERO, message(13), ZERO, ZERO, ZERO, message(14)]
+        self.link.receive(flit.build(Header(SEQUENCED, seq=0), first))
+        self.assertEqual(self.link.unpacker.run_due, 3)
+
+        data = flit.build(Header(SEQUENCED, seq=1), second)
+        damaged = bytearray(data)
+        damaged[123] ^= 0x02
+        cycles = self.link.receive(damaged, status=CORRECTED)
+        self.assertEqual(cycles[0], Cycle(tuple(second[:3]), 0b111, early=True))
+        self.assertEqual(cycles[1:], [Cycle(cancel=True), IDLE, IDLE])
+
+        cycles = self.link.receive(data, corrected=True)
+        self.assertEqual(cycles[0], Cycle(tuple(second[:3]), 0b111, early=True))
+        self.assertEqual(cycles[1], Cycle((message(13),), 0b0001, commit=True))
+        self.assertEqual(cycles[2], Cycle((message(14),), 0b0001, early=True))
+        self.assertEqual(cycles[3], Cycle(commit=True))
+
+    # Commit follows an early beat even when the second beat has nothing to release, and a
+    # beat without a present slot is neither early nor followed by a commit
+    def test_commit_per_early_beat(self):
+        cycles = self.link.receive(flit.build(Header(SEQUENCED, seq=0), [message(0)]))
+        self.assertEqual(cycles, [Cycle((message(0),), 1, early=True), Cycle(commit=True), IDLE, IDLE])
+        cycles = self.link.receive(flit.build(Header(SEQUENCED, seq=1), [None] * 3 + [message(1)]))
+        self.assertEqual(cycles, [IDLE, Cycle((message(1),), 1), IDLE, IDLE])
+        cycles = self.link.receive(flit.build(Header(SEQUENCED, seq=2), [None] * 13 + [message(2)]))
+        self.assertEqual(cycles, [IDLE, IDLE, IDLE, Cycle((message(2),), 0b100)])
+
+    # Going down, by a link reset or an initialization flit, drops half-sent runs both ways
+    def test_restart_clears_run_counts(self):
+        open_run = [message(n) for n in range(13)] + [message(13, code=8)]
+        for restart in ("init_ack 0", "link reset", "init while down"):
+            with self.subTest(restart=restart):
+                link = up_link()
+                if restart == "init while down":
+                    link = Link()
+                    link.receive(init_flit(0))
+                    link.receive(control_flit())
+                    link.credits = [16, 16, 16]
+                link.receive(flit.build(Header(SEQUENCED, seq=0), open_run))
+                link.offer([message(n) for n in range(20, 32)] + [message(32, code=8)] + [ZERO] * 4, (12, 0, 1))
+                link.transmit()
+                self.assertEqual((link.unpacker.run_due, link.packer.due, len(link.packer.slots)), (4, 3, 3))
+
+                if restart == "link reset":
+                    link.reset()
+                    link.receive(init_flit(1))
+                elif restart == "init_ack 0":
+                    link.receive(init_flit(0))
+                    link.receive(control_flit())
+                else:
+                    link.reset()
+                    link.receive(init_flit(0))
+                    link.receive(init_flit(0))
+                    link.receive(control_flit())
+                self.assertTrue(link.up)
+                self.assertEqual((link.unpacker.run_due, link.packer.due, len(link.packer.slots)), (0, 0, 0))
+
+                # The first slot after the restart is a header
+                cycles = link.receive(flit.build(Header(SEQUENCED, seq=0), [ZERO, message(30)]))
+                self.assertEqual(cycles[0], Cycle((message(30),), 0b10, early=True))
+
+        # An up block that ignores an initialization flit with init_ack 1 keeps its counts
+        link = up_link()
+        link.receive(flit.build(Header(SEQUENCED, seq=0), open_run))
+        link.receive(init_flit(1))
+        self.assertEqual(link.unpacker.run_due, 4)
+
+
+def up_link():
+    link = Link()
+    link.receive(init_flit(1))
+    link.credits = [16, 16, 16]
+    return link
+
+
+# The credit fields of an initialization flit are reserved, so a far end that fills them
+# must not change anything
+def init_flit(init_ack, fields=(0, 0, 0)):
+    return flit.build(Header(INIT, init_ack=init_ack, crd_req=fields[0], crd_rsp=fields[1], crd_data=fields[2]))
 
 
 def control_flit(ack=0, request=None):
@@ -172,8 +367,9 @@ def control_flit(ack=0, request=None):
     return flit.build(header)
 
 
-def sequenced_flit(seq, ack=0):
-    return flit.build(Header(SEQUENCED, seq=seq, ack=ack), [numbered_slot(0, seq)])
+def sequenced_flit(seq, ack=0, returns=(0, 0, 0)):
+    header = Header(SEQUENCED, seq=seq, ack=ack, crd_req=returns[0], crd_rsp=returns[1], crd_data=returns[2])
+    return flit.build(header, [numbered_slot(0, seq)])
 
 
 def kind_of(data):
@@ -208,10 +404,10 @@ class HeaderDueTest(unittest.TestCase):
 
     # The far end waits for a sequenced or control flit, and a sequenced flit serves as the answer
     def test_init_ack_at_up_block(self):
-        self.link.receive(sequenced_flit(0))
+        self.link.receive(sequenced_flit(0, returns=POOL))
         self.link.transmit()
         self.link.offer([numbered_slot(0, 1)], (1, 0, 0))
-        self.link.receive(init_flit(1, grant=(5, 5, 5)))
+        self.link.receive(init_flit(1, fields=(5, 5, 5)))
         self.assertEqual((self.link.up, self.link.unpacker.expected, self.link.credits), (True, 1, [63, 64, 64]))
         self.assertEqual(len(self.link.packer.slots), 1)
         self.assertTrue(self.link.packer.header_due())
@@ -232,36 +428,70 @@ class InitializationRuleTest(unittest.TestCase):
 
     def test_old_sequence_dropped_before_initialization(self):
         link = Link()
-        self.assertEqual(link.receive(sequenced_flit(0)), [None] * 4)
+        self.assertEqual(link.receive(sequenced_flit(0, returns=(9, 9, 9))), [IDLE] * 4)
         link.receive(control_flit(request=(0, 1)))
         self.assertEqual((link.up, link.unpacker.expected, link.last_tag), (False, 0, 0))
 
-        link.receive(init_flit(0, grant=(3, 2, 1)))
+        link.receive(init_flit(0, fields=(3, 2, 1)))
         self.assertEqual((link.up, link.init_seen, link.credits), (False, True, [0, 0, 0]))
-        self.assertEqual(link.receive(sequenced_flit(0))[0], [numbered_slot(0, 0)])
+        self.assertEqual(link.receive(sequenced_flit(0, returns=(3, 2, 1)))[0].slots, (numbered_slot(0, 0),))
         self.assertEqual((link.up, link.unpacker.expected, link.credits), (True, 1, [3, 2, 1]))
 
-    def test_grant_taken_when_coming_up(self):
+    # Credit fields of initialization flits are ignored, and the transmit credits count only returns
+    def test_credits_from_returns_only(self):
         link = Link()
-        link.receive(init_flit(0, grant=(1, 2, 3)))
-        link.receive(init_flit(0, grant=(4, 5, 6)))
+        link.receive(init_flit(0, fields=(1, 2, 3)))
+        link.receive(init_flit(0, fields=(4, 5, 6)))
         self.assertEqual((link.up, link.credits), (False, [0, 0, 0]))
         link.receive(control_flit())
-        self.assertEqual((link.up, link.credits), (True, [4, 5, 6]))
+        self.assertEqual((link.up, link.credits), (True, [0, 0, 0]))
+        link.receive(sequenced_flit(0, returns=(2, 0, 1)))
+        link.receive(sequenced_flit(1, returns=(1, 4, 0)))
+        self.assertEqual(link.credits, [3, 4, 1])
+
+        # A link that comes up on init_ack 1 starts from 0 as well
+        link = Link()
+        link.receive(init_flit(1, fields=(7, 7, 7)))
+        self.assertEqual((link.up, link.credits), (True, [0, 0, 0]))
+
+    def test_initialization_flits_carry_no_credits(self):
+        link = Link()
+        link.free((5, 5, 5))
+        self.assertEqual(flit.header_of(link.transmit()), Header(INIT))
+        link.receive(init_flit(0))
+        self.assertEqual(flit.header_of(link.transmit()), Header(INIT, init_ack=1))
+
+    # crd_free counts only while tl_link_up is high
+    def test_free_counted_only_while_up(self):
+        link = Link()
+        changes = link.changes
+        link.free((2, 0, 0))
+        self.assertEqual(link.packer.returns, [0, 0, 0])
+        link.receive(init_flit(1))
+        self.assertEqual((link.link_up(), link.changes), (True, changes + 1))
+        link.free((2, 1, 0))
+        self.assertEqual(link.packer.returns, [2, 1, 0])
+        self.assertEqual(flit.header_of(link.transmit()).credits(), (2, 1, 0))
+
+        link.reset()
+        self.assertEqual((link.link_up(), link.changes), (False, changes + 2))
+        link.free((1, 1, 1))
+        self.assertEqual(link.packer.returns, [0, 0, 0])
 
     def test_going_down_empties_queues(self):
         link = Link()
         link.receive(init_flit(1))
+        link.receive(sequenced_flit(0, returns=(3, 1, 0)))
         link.offer([numbered_slot(0, 0), numbered_slot(1, 1)], (1, 1, 0))
         link.free((2, 0, 0))
 
-        link.receive(init_flit(0, grant=(7, 7, 7)))
+        link.receive(init_flit(0, fields=(7, 7, 7)))
         self.assertEqual((link.up, link.ready(), link.credits), (False, False, [0, 0, 0]))
         self.assertEqual((len(link.packer.slots), link.packer.returns), (0, [0, 0, 0]))
-        self.assertEqual(flit.header_of(link.transmit()), Header(INIT, init_ack=1, crd_req=64, crd_rsp=64, crd_data=64))
+        self.assertEqual(flit.header_of(link.transmit()), Header(INIT, init_ack=1))
 
         link.receive(control_flit())
-        self.assertEqual((link.up, link.credits), (True, [7, 7, 7]))
+        self.assertEqual((link.up, link.credits), (True, [0, 0, 0]))
         self.assertIsNone(link.transmit())
 
 
@@ -271,6 +501,7 @@ class ReplayRuleTest(unittest.TestCase):
     def setUp(self):
         self.link = Link()
         self.link.receive(init_flit(1))
+        self.link.credits = [6, 0, 0]
         for number in range(6):
             self.link.offer([numbered_slot(0, number)], (1, 0, 0))
             self.link.transmit()
@@ -317,56 +548,142 @@ class ReplayRuleTest(unittest.TestCase):
         self.assertEqual(starts[1] - starts[0], 6 + 63)
 
 
-def numbered_slot(kind, number, rng=None):
+def numbered_slot(kind, number, rng=None, code=None):
     filler = rng.randbytes(7) if rng else bytes(7)
-    return bytes([kind + 1]) + number.to_bytes(8, "little") + filler
+    code = kind + 1 if code is None else code
+    return bytes([code]) + number.to_bytes(8, "little") + filler
 
 
-# Transaction layer on one side: numbered slots offered within the credits held, and the
-# receive rule that a released beat stands unless a cancel follows in the next cycle
+def number_of(slot):
+    return int.from_bytes(slot[1:9], "little")
+
+
+# A message without data takes a request or response credit, and one with data a data credit
+def credit_kind(code):
+    return 2 if code >= 8 else (code - 1) % 3
+
+
+# Data slots that the old receiver would have taken as empty or as headers come often
+def data_slot(rng):
+    choice = rng.random()
+    if choice < 0.3:
+        return bytes(flit.SLOT_BYTES)
+    slot = bytearray(rng.randbytes(flit.SLOT_BYTES))
+    if choice < 0.5:
+        slot[0] &= 0xF0
+    elif choice < 0.7:
+        slot[0] |= 0x08
+    return bytes(slot)
+
+
+# Transaction layer on one side. Transmit: messages with and without data within the credits
+# held, a run spread over beats with invalid lanes and idle cycles between them. Receive: an
+# early beat is used only after its commit, runs are found by counting, and each message holds
+# one receive buffer of its kind until it is freed at random. Every buffer freed while the link
+# is down is declared when tl_link_up rises.
 class Traffic:
 
-    def __init__(self, rng, load=0.5):
+    def __init__(self, rng, load=0.5, pool=POOL):
         self.rng = rng
         self.load = load
+        self.pool = list(pool)
         self.number = 0
         self.offered = []
         self.committed = []
+        self.numbers = []
         self.paused = False
+        self.run_rest = deque()
+        self.changes = 0
+        self.due = 0
+        self.occupied = [0, 0, 0]
+        self.buffers = []
+        self.free_rate = 0.3
+
+    # A restart drops the rest of a half-sent run, and the next slot either way is a header
+    def watch(self, link):
+        if link.changes == self.changes:
+            return
+        self.changes = link.changes
+        self.run_rest.clear()
+        self.due = 0
+        if link.link_up():
+            link.free([size - used for size, used in zip(self.pool, self.occupied)])
+
+    def release(self, link):
+        freed = [0, 0, 0]
+        for kind in list(self.buffers):
+            if self.rng.random() < self.free_rate:
+                self.buffers.remove(kind)
+                freed[kind] += 1
+        self.occupied = [used - count for used, count in zip(self.occupied, freed)]
+        if link.link_up():
+            link.free(freed)
 
     def offer(self, link, now=0):
-        if self.paused or not link.ready() or self.rng.random() > self.load:
+        self.watch(link)
+        self.release(link)
+        if not link.ready() or (self.paused and not self.run_rest) or self.rng.random() > self.load:
             return
-        slots = []
+        lanes = []
         used = [0, 0, 0]
-        for _ in range(self.rng.randrange(1, 5)):
-            kind = self.rng.randrange(3)
-            if link.credits[kind] - used[kind] < 1:
+        while len(lanes) < 4:
+            if self.rng.random() < 0.1:
+                lanes.append(None)
+                continue
+            if self.run_rest:
+                slot = self.run_rest.popleft()
+            else:
+                code = self.rng.choice(CODES)
+                kind = credit_kind(code)
+                if self.paused or link.credits[kind] - used[kind] < 1:
+                    break
+                used[kind] += 1
+                slot = numbered_slot(kind, self.number, self.rng, code)
+                self.number += 1
+                if code >= 8:
+                    self.run_rest.extend(data_slot(self.rng) for _ in range(flit.RUN_DATA_SLOTS))
+            lanes.append(slot)
+            self.offered.append((slot, now))
+            if self.rng.random() < 0.15:
                 break
-            used[kind] += 1
-            slots.append(numbered_slot(kind, self.number, self.rng))
-            self.offered.append((self.number, now))
-            self.number += 1
-        if slots:
-            link.offer(slots, used)
+        if any(slot is not None for slot in lanes):
+            link.offer(lanes, used)
 
     def take(self, link, cycles):
-        pending = None
-        for entry in cycles + [None]:
-            if entry == CANCEL:
-                assert pending is not None, "cancel without a released beat"
-                pending = None
-                continue
-            if pending:
-                self.commit(link, pending)
-            pending = entry
+        self.watch(link)
+        early = None
+        for cycle in cycles:
+            assert not (cycle.commit and cycle.cancel), "commit and cancel together"
+            assert not (cycle.valid and cycle.cancel), "valid and cancel together"
+            if early is None:
+                assert not (cycle.commit or cycle.cancel), "commit or cancel without an early beat"
+            else:
+                assert cycle.commit or cycle.cancel, "early beat neither committed nor cancelled"
+                if cycle.commit:
+                    self.commit(early)
+                early = None
+            assert cycle.valid or not cycle.early, "early without valid"
+            if cycle.early:
+                early = cycle.slots
+            elif cycle.valid:
+                self.commit(cycle.slots)
+        assert early is None, "early beat left open at the end of a flit"
 
-    def commit(self, link, slots):
-        freed = [0, 0, 0]
+    def commit(self, slots):
         for slot in slots:
-            self.committed.append(int.from_bytes(slot[1:9], "little"))
-            freed[slot[0] - 1] += 1
-        link.free(freed)
+            self.committed.append(slot)
+            if self.due:
+                self.due -= 1
+                continue
+            code = flit.format_code(slot)
+            assert code, "empty slot delivered as a header"
+            kind = credit_kind(code)
+            self.occupied[kind] += 1
+            assert self.occupied[kind] <= self.pool[kind], "receive buffers overrun"
+            self.buffers.append(kind)
+            self.numbers.append(number_of(slot))
+            if flit.opens_run(slot):
+                self.due = flit.RUN_DATA_SLOTS
 
 
 # Flits in flight one way: bit errors, the PHY's FEC status and corrected copies
@@ -423,10 +740,10 @@ class Channel:
 
 class Loopback:
 
-    def __init__(self, seed, error_rate=0.0, load=0.5, grant=GRANT, replay_timer=256):
+    def __init__(self, seed, error_rate=0.0, load=0.5, pool=POOL, replay_timer=256):
         rng = random.Random(seed)
-        self.ends = [Link(grant, replay_timer), Link(grant, replay_timer)]
-        self.traffic = [Traffic(rng, load), Traffic(rng, load)]
+        self.ends = [Link(replay_timer), Link(replay_timer)]
+        self.traffic = [Traffic(rng, load, pool), Traffic(rng, load, pool)]
         self.channels = [Channel(rng, error_rate), Channel(rng, error_rate)]
         self.ready = [True, True]
         self.now = 0
@@ -472,16 +789,18 @@ class Loopback:
         link = self.ends[side]
         far = self.ends[1 - side]
         return (link.up and not link.packer.slots and link.next == link.acked and link.replay_at is None
-                and tuple(link.credits) == far.grant)
+                and link.credits == self.traffic[1 - side].pool and not self.traffic[side].run_rest)
 
     def check_order(self, test, side, since=None):
         committed = self.traffic[1 - side].committed
-        offered = [number for number, when in self.traffic[side].offered if since is None or when >= since]
+        offered = [slot for slot, when in self.traffic[side].offered if since is None or when >= since]
         if since is None:
             test.assertEqual(committed, offered)
         else:
-            test.assertEqual(committed, sorted(set(committed)), "duplicate or out of order")
-            test.assertTrue(set(offered) <= set(committed), "slots offered after initialization were lost")
+            numbers = self.traffic[1 - side].numbers
+            test.assertEqual(numbers, sorted(set(numbers)), "duplicate or out of order")
+            test.assertGreater(len(offered), 0)
+            test.assertEqual(committed[-len(offered):], offered, "slots offered after initialization were lost")
 
 
 class LoopbackTest(unittest.TestCase):
@@ -495,9 +814,9 @@ class LoopbackTest(unittest.TestCase):
             self.assertEqual(loop.ends[side].replays, 0)
 
     def test_random_corruption(self):
-        for seed, grant in ((8, GRANT), (9, (6, 4, 5)), (10, GRANT)):
+        for seed, pool in ((8, POOL), (9, [6, 4, 5]), (10, POOL)):
             with self.subTest(seed=seed):
-                loop = Loopback(seed, error_rate=0.08, load=0.7, grant=grant)
+                loop = Loopback(seed, error_rate=0.08, load=0.7, pool=pool)
                 loop.run(1500)
                 self.assertTrue(loop.drain())
                 for side in (0, 1):
@@ -524,9 +843,9 @@ class LoopbackTest(unittest.TestCase):
         loop.run(40)
         self.assertEqual(loop.ends[1].unpacker.crc_errors, 1)
         self.assertEqual(link.replays, 1)
-        self.assertEqual(loop.traffic[1].committed, list(range(100, 114)))
-        self.assertEqual(releases[0][3], CANCEL)
-        self.assertEqual(releases[1][:2], [None, None])
+        self.assertEqual(loop.traffic[1].numbers, list(range(100, 114)))
+        self.assertEqual(releases[0][3], Cycle(cancel=True))
+        self.assertEqual(releases[1][:2], [IDLE, IDLE])
 
         # Its credit returns were counted once
         self.assertEqual(loop.ends[1].credits[0], 64)
@@ -541,18 +860,19 @@ class LoopbackTest(unittest.TestCase):
         # reaches the replay limit
         loop.ends[0].replay_limit = 2
         loop.ready[1] = False
+        delivered = loop.ends[1].unpacker.delivered
         loop.run(100)
         self.assertEqual((loop.ends[0].replays, loop.ends[0].error), (1, 0))
-        self.assertEqual(loop.ends[1].unpacker.delivered, 1)
+        self.assertEqual(loop.ends[1].unpacker.delivered, delivered + 1)
         loop.run(70)
         self.assertEqual((loop.ends[0].replays, loop.ends[0].error), (2, 1))
         loop.ready[1] = True
         self.assertTrue(loop.drain())
-        self.assertEqual(loop.traffic[1].committed, [500])
+        self.assertEqual(loop.traffic[1].numbers, [500])
         self.assertEqual(loop.ends[0].consecutive, 0)
 
     def test_full_buffer(self):
-        loop = Loopback(seed=17, load=0.0, grant=(255, 255, 255), replay_timer=1600)
+        loop = Loopback(seed=17, load=0.0, pool=[255, 255, 255], replay_timer=1600)
         loop.run(20)
 
         # One slot a flit and no acknowledgments: the buffer fills, new flits stop and the
@@ -560,8 +880,9 @@ class LoopbackTest(unittest.TestCase):
         link = loop.ends[0]
         loop.ready[1] = False
         for number in range(300):
-            link.offer([numbered_slot(number % 3, number)], [int(number % 3 == kind) for kind in range(3)])
-            loop.traffic[0].offered.append((number, loop.now))
+            slot = numbered_slot(number % 3, number)
+            link.offer([slot], [int(number % 3 == kind) for kind in range(3)])
+            loop.traffic[0].offered.append((slot, loop.now))
             loop.step()
         self.assertEqual((link.next - link.acked) % 1024, 256)
         self.assertEqual(link.replays, 0)
@@ -578,19 +899,21 @@ class LoopbackTest(unittest.TestCase):
         near, far = loop.ends
         far.offer([numbered_slot(0, 1)], (1, 0, 0))
         loop.run(20)
-        self.assertEqual((far.acked, far.next, near.acked, near.next), (1, 1, 1, 1))
+
+        # Flit 0 each way declared the receive buffers after coming up
+        self.assertEqual((far.acked, far.next, near.acked, near.next), (2, 2, 2, 2))
 
         sent = record_sent(near)
         far.packer.mark_due()
         loop.channels[1].faults.append(("uncorrectable", [8 * 20 + 3]))
         loop.run(40)
-        self.assertEqual(near.unpacker.request, (1, 1))
+        self.assertEqual(near.unpacker.request, (2, 1))
         carried = [flit.header_of(data) for data in sent if data is not None]
-        self.assertEqual(carried, [Header(CONTROL, ack=1, req_valid=1, req_seq=1, req_tag=1)])
+        self.assertEqual(carried, [Header(CONTROL, ack=2, req_valid=1, req_seq=2, req_tag=1)])
 
         far.offer([numbered_slot(0, 2)], (1, 0, 0))
         loop.run(20)
-        self.assertEqual(loop.traffic[0].committed, [1, 2])
+        self.assertEqual(loop.traffic[0].numbers, [1, 2])
         self.assertIsNone(near.unpacker.request)
         self.assertTrue(loop.drain())
 
@@ -635,6 +958,33 @@ class InitializationTest(unittest.TestCase):
                     loop.check_order(self, side, since)
                     self.assertEqual(loop.ends[side].next, loop.ends[1 - side].unpacker.expected)
 
+    # Few receive buffers, read slowly, so that both transaction layers hold slots across the
+    # restart and declare only the buffers that are free when the link comes up
+    def test_reset_with_receive_buffers_held(self):
+        for reset_side in (0, 1):
+            with self.subTest(reset_side=reset_side):
+                loop = Loopback(seed=25 + reset_side, error_rate=0.02, load=0.9, pool=[2, 3, 2])
+                loop.run(300)
+                for traffic in loop.traffic:
+                    traffic.free_rate = 0.0
+                loop.run(3)
+                held = [len(traffic.buffers) for traffic in loop.traffic]
+                loop.ends[reset_side].reset()
+                for _ in range(200):
+                    loop.step()
+                    if all(end.up for end in loop.ends):
+                        break
+                self.assertTrue(all(end.up for end in loop.ends), "link did not come up")
+                self.assertTrue(all(held), "no receive buffer held at the reset")
+                since = loop.now
+                loop.run(40)
+                for traffic in loop.traffic:
+                    traffic.free_rate = 0.3
+                loop.run(400)
+                self.assertTrue(loop.drain())
+                for side in (0, 1):
+                    loop.check_order(self, side, since)
+
     # End 1 is reset while the link is idle. Whichever end comes up first sends one control flit,
     # which is damaged, and the other end must still come up.
     def test_reset_with_lost_control_flit(self):
@@ -657,8 +1007,9 @@ class InitializationTest(unittest.TestCase):
         receive = near.receive
 
         def logged(data, *arrival):
+            delivered = near.unpacker.delivered
             cycles = receive(data, *arrival)
-            if any(isinstance(entry, list) for entry in cycles):
+            if any(cycle.valid for cycle in cycles) or near.unpacker.delivered != delivered:
                 releases.append((near.up, flit.header_of(data).seq))
             return cycles
         near.receive = logged
@@ -701,19 +1052,24 @@ class InitializationTest(unittest.TestCase):
             if far.up:
                 break
         self.assertTrue(far.up)
-        self.assertEqual([kind_of(data) for data in sent[coming_up:] if data is not None][0], CONTROL)
 
+        # The answer is the sequenced flit that declares the receive buffers once the link is up
+        answer = flit.header_of([data for data in sent[coming_up:] if data is not None][0])
+        self.assertEqual((answer.type, list(answer.credits())), (SEQUENCED, POOL))
+
+        loop.run(10)
         near.offer([numbered_slot(0, 1)], (1, 0, 0))
         far.offer([numbered_slot(0, 2)], (1, 0, 0))
         self.assertTrue(loop.drain())
-        self.assertEqual((loop.traffic[1].committed, loop.traffic[0].committed), ([1], [2]))
+        self.assertEqual((loop.traffic[1].numbers, loop.traffic[0].numbers), ([1], [2]))
         numbers = [flit.header_of(data).seq for data in sent if kind_of(data) == SEQUENCED]
         self.assertEqual(numbers[0], 0)
         self.assertEqual((near.next, far.next), (far.unpacker.expected, near.unpacker.expected))
 
-    # End 0 is reset just after the handshake, with end 1's initialization flits still in
-    # flight. Unless the physical link drops them, end 0 comes up on a left-over init_ack 1
-    # that end 1 never learns of, and end 1 takes end 0's new flit 0 as a duplicate.
+    # End 0 is reset just after the handshake, with end 1's initialization flits and first
+    # sequenced flit still in flight. Unless the physical link drops them, end 0 comes up on a
+    # left-over init_ack 1 that end 1 never learns of. End 1 takes end 0's new flit 0 as a
+    # duplicate, and end 0 counts end 1's old declaration of its buffers as new credits.
     def test_reset_after_handshake(self):
         for drop in (True, False):
             with self.subTest(drop=drop):
@@ -722,8 +1078,12 @@ class InitializationTest(unittest.TestCase):
                 near, far = loop.ends
                 while not near.up:
                     loop.step()
+
+                # Credits that end 1's first flit, still on its way, will bring
+                near.credits = list(POOL)
                 near.offer([numbered_slot(0, 1)], (1, 0, 0))
                 loop.step()
+                delivered = far.unpacker.delivered
 
                 near.reset()
                 loop.ready[0] = False
@@ -731,12 +1091,16 @@ class InitializationTest(unittest.TestCase):
                 loop.ready[0] = True
                 loop.run(40)
                 self.assertTrue(near.up and far.up)
-                near.offer([numbered_slot(0, 2)], (1, 0, 0))
-                loop.run(40)
-                self.assertEqual(2 in loop.traffic[1].committed, drop)
                 if drop:
-                    self.assertEqual(loop.traffic[1].committed, [2])
-                    self.assertEqual((near.next, far.unpacker.expected), (1, 1))
+                    self.assertEqual((near.credits, loop.traffic[1].numbers), (POOL, []))
+                    near.offer([numbered_slot(0, 2)], (1, 0, 0))
+                    loop.run(40)
+                    self.assertEqual(loop.traffic[1].numbers, [2])
+                    self.assertEqual((near.next, far.unpacker.expected), (2, 2))
+                else:
+                    self.assertEqual(loop.traffic[1].numbers, [1])
+                    self.assertEqual(far.unpacker.delivered, delivered + 1)
+                    self.assertGreater(near.credits[0], POOL[0])
 
 
 if __name__ == "__main__":
