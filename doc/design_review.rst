@@ -4,8 +4,10 @@ Design review
 The architecture was reviewed before design work by three separate reviews
 that had no part in writing it and were given only the requirements and the
 plan. Each worked concrete cases through the plan and reported only faults that
-it could show with a failing case. The table keeps each finding, the fix now in
-the specification, and the test or run that covers it.
+it could show with a failing case. A second review of the plan, again from the
+plan and the requirements alone, found R17 to R20 after the first layout. The
+table keeps each finding, the fix now in the specification, and the test or run
+that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -21,8 +23,9 @@ the specification, and the test or run that covers it.
        that arrived one cycle after an idle flit began left 7 or 8 cycles after
        entry, over the cap of 6.
      - high
-     - Each slot carries its own validity (format code 0 is empty). The packer
-       fills each beat from the slots it holds when it builds that beat. A wait
+     - Each header slot carries its own validity (format code 0 is empty), and
+       data slots are counted from their header (R17). The packer fills each
+       beat from the slots it holds when it builds that beat. A wait
        behind a control flit already started is listed as contention.
      - bench run ``test=latency``
    * - R2
@@ -141,7 +144,50 @@ the specification, and the test or run that covers it.
        and the far end's buffers overflowed. Found by the reference model and
        the bench.
      - high
-     - Credits are set to the last recorded grant when the link comes up, and
-       read 0 while it is down. ``tl_tx_ready`` is low while down, and going
+     - Credits read 0 while the link is down. Since R18 they start from 0 when
+       it comes up and grow only with credit returns. ``tl_tx_ready`` is low while down, and going
        down empties the staging queue and the slot FIFO.
      - bench run ``test=credits``; reference model tests
+   * - R17
+     - A 64-byte line fills four slots and data slots have no format field. A
+       read response for a zeroed line was taken for four empty slots and lost
+       with both CRCs passing, so the next message's slots stood in for the
+       data. On random data one data slot in 16 disappeared.
+     - high
+     - Codes 8 to 15 announce a line in the next four slots, and both ends
+       count data slots from their header. The packer takes a header with data
+       only once it holds the whole run, so no empty slot falls inside a run.
+     - bench run ``test=zero_line``; the far side's check of every flit for an empty
+       slot inside a run
+   * - R18
+     - After a reset of either end, slots staged under the old credits led the
+       new sequence, a run cut in half was completed after the restart, and
+       granting the full receive pool overflowed a transaction layer that still
+       held unread slots. No port told the transaction layer of the restart.
+     - high
+     - ``tl_link_up`` reports every restart. Initialization flits grant
+       nothing; the transaction layer declares its free buffers through
+       ``crd_free`` after the link comes up, and the block counts ``crd_free``
+       only while it was up. ``CREDIT_GRANT`` is removed.
+     - bench runs ``test=link_reset`` (far-end reset with a run half sent, own
+       reset with unread slots), ``test=credits`` and ``test=registers``
+   * - R19
+     - With ``valid`` and ``cancel`` only, an idle PHY cycle between beats 0
+       and 1 left a transaction layer that took a quiet cycle for a commit
+       free to execute slots that the verdict later failed, and one that
+       waited for the next beat could wait for good after a lone slot.
+     - high
+     - ``tl_rx_early`` marks an early beat, and in the next cycle exactly one
+       of ``tl_rx_commit`` and ``tl_rx_cancel`` follows, also when no beat
+       arrives and across a link reset.
+     - bench run ``test=rx_full`` (idle cycle after an early beat, lone slot in
+       beat 0, link reset after an early beat)
+   * - R20
+     - The ``reg_clk`` flops are on a scan chain, so after shift a link reset
+       alone left a random replay timer, replay limit and AXI4-Lite state.
+     - medium
+     - Leaving shift needs both resets, in the specification and the
+       integration notes.
+     - scan shift simulation, which ends with both resets and reads the
+       registers back; with the link reset alone it failed (seed 2:
+       ``REPLAY_TIMER`` read 0x2e29)

@@ -23,24 +23,35 @@ Resets
 low, and each may be asserted alone. The link layer's handshake after a link
 reset relies on the physical link dropping every flit in flight in both
 directions. The PHY and the ARB/MUX must therefore hold the physical link down,
-with their buffers emptied, while either end of the link is in link reset.
+with their buffers emptied, while either end of the link is in link reset. A
+flit from before the reset that arrives after it can bring the reset end up
+out of step, and its credit returns would then be counted again on top of the
+far transaction layer's new declaration and overrun its receive buffers.
 
 Transaction layer
 -----------------
 
-- A present transmit slot must have a format code other than 0.
+- A header slot must have a format code other than 0. A header of code 8 to
+  15 is followed by the four data slots of its line, with no empty lane of a
+  present slot between them. The four may come in later beats, with idle
+  cycles between, and the block holds the header until it has all four.
 - The transmit credits shown lag the west pins by two cycles for the credits
   that beats use, so the transaction layer keeps its own count of what it used
   in the last two cycles.
-- Early release can hand over one beat of up to three slots that the next
-  cycle cancels. The transaction layer holds that beat outside its credited
-  receive buffers and assigns credits when the beat commits. A corrupted
+- Early release can hand over one beat of up to three slots, marked by
+  ``tl_rx_early``, which the next cycle commits (``tl_rx_commit``) or cancels
+  (``tl_rx_cancel``). The transaction layer holds that beat outside its
+  credited receive buffers and acts on it only after the commit. A corrupted
   header that no CRC has passed yet can release slots that no credit covers,
   and these are always cancelled.
-- A link reset, or a link initialization started by the far end, drops the
-  transmit slots still queued in the block and any early beat not yet
-  committed. The transaction layer sees the link go down in ``STATUS`` bit 0
-  and through its credits, which read 0 until the link is up again.
+- ``tl_link_up`` falls at every link restart, whether a link reset or the far
+  end started it. The block then drops the transmit slots still queued in it,
+  any early beat not yet committed and any run cut short. The transaction
+  layer drops its own part of those messages as well, reads the first slot
+  received after ``tl_link_up`` falls as a header, starts again at a message
+  header on transmit after ``tl_link_up`` rises, and then declares all of its
+  free receive buffers through ``tl_rx_crd_free_*``. Buffers freed while
+  ``tl_link_up`` is low are not counted, because the declaration covers them.
 
 ARB/MUX and PHY
 ---------------
@@ -57,7 +68,10 @@ Scan
 The block has 16 scan chains on ``scan_in[15:0]`` and ``scan_out[15:0]``, each
 on one clock: one on ``reg_clk``, the rest on ``clk``. The chain order is
 delivered with the netlist. The scan flops have only an inverted output, so a
-chain of odd length inverts. Leaving shift mode needs a link reset.
+chain of odd length inverts. The register block's flops are on a chain too,
+so leaving shift mode needs both ``rst_n`` and ``reg_rst_n``, held for at least
+the cycles that the interface description gives for each. The scan shift
+simulation ends with that sequence.
 
 Power
 -----

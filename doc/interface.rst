@@ -46,18 +46,22 @@ port                         dir   width  meaning
 ``tl_tx_crd_avail_req``      out   8      transmit request credits held
 ``tl_tx_crd_avail_rsp``      out   8      transmit response credits held
 ``tl_tx_crd_avail_data``     out   8      transmit data credits held
+``tl_link_up``               out   1      the link is up
 ============================ ===== ====== ============================================
 
 A beat is taken in every cycle in which ``tl_tx_valid`` and ``tl_tx_ready`` are
 both high. Slots are sent in the order taken, lane 0 before lane 3 within a
-beat, and absent lanes are skipped. A present slot must have a format code
-(bits 3:0) other than 0, since code 0 marks an empty slot on the link.
+beat, and absent lanes are skipped. A header slot must have a format code
+(bits 3:0) other than 0, since code 0 marks an empty slot on the link. A header
+of code 8 to 15 must be followed by the four data slots of its line, in present
+lanes of the same or later beats, and the block sends the header only once it
+holds all four (see the specification, sections Slots and Building flits).
 ``tl_tx_ready`` depends only on the block's own state, never on
 ``tl_tx_valid``.
 
-The credit counts are 0 while the link is down and are set to the far side's
-grant when it comes up (see the specification, section Link initialization).
-Credit returns from the far side add to them, and the ``crd_used`` fields of
+The credit counts are 0 while the link is down and start from 0 when it comes
+up (see the specification, section Link initialization). Credit returns from
+the far side add to them, and the ``crd_used`` fields of
 each beat taken subtract from them. The count shown in cycle n includes every
 beat taken up to cycle n-2, and a credit return shows three cycles after the
 beat 1 that carries its verdict was on ``am_rx``, in the same cycle as that
@@ -66,12 +70,13 @@ than the count shown less what it has used in the two cycles since. The counts
 do not wrap: a return that would take a count past 255 holds it at 255, and a
 use that would take it below 0 holds it at 0.
 
-``tl_tx_ready`` is low while the link is down. The link comes up or goes down
-on the verdict of a received flit's half 0, and the credit counts and
-``tl_tx_ready`` follow four cycles after that flit's beat 1 was on ``am_rx``,
-one cycle after a credit return of the same flit would show. Coming up, the
-counts show the grant plus the returns of the flit that brought the link up,
-and ``tl_tx_ready`` can be high from that cycle on. Going down, the counts
+``tl_link_up`` is high while the link is up, in every cycle equal to
+``STATUS`` bit 0, and ``tl_tx_ready`` is low while it is down. The link comes up or goes down on the verdict of a received flit's
+half 0, and ``tl_link_up``, the credit counts and ``tl_tx_ready`` follow four
+cycles after that flit's beat 1 was on ``am_rx``, one cycle after a credit
+return of the same flit would show. Coming up, the counts show the returns of
+the flit that brought the link up, and ``tl_tx_ready`` can be high from that
+cycle on. Going down, the counts
 read 0 and ``tl_tx_ready`` is low from that cycle on, and the beats taken
 before it that have not yet left are dropped, the one taken in the cycle
 before included.
@@ -85,35 +90,44 @@ port                         dir   width  meaning
 ``tl_rx_valid``              out   1      a beat of slots is released
 ``tl_rx_slot``               out   512    up to four slots, the first in bits 127:0
 ``tl_rx_slot_valid``         out   4      bit i marks lane i as holding a slot
-``tl_rx_cancel``             out   1      the last beat released ahead of its verdict is withdrawn
+``tl_rx_early``              out   1      the beat is released ahead of its verdict
+``tl_rx_commit``             out   1      the early beat of the last cycle is committed
+``tl_rx_cancel``             out   1      the early beat of the last cycle is withdrawn
 ``tl_rx_crd_free_req``       in    3      request receive buffers freed (0 to 4)
 ``tl_rx_crd_free_rsp``       in    3      response receive buffers freed
 ``tl_rx_crd_free_data``      in    3      data receive buffers freed
 ============================ ===== ====== ============================================
 
 The receive side has no back-pressure. Beats 0 and 2 of a flit can be released
-before the CRC verdict of their half. The next cycle then either releases beat
-1 (or 3), which commits the early beat, or raises ``tl_rx_cancel``, which
-withdraws it. ``tl_rx_valid`` and ``tl_rx_cancel`` are never high together, and
-``tl_rx_cancel`` only follows a cycle with ``tl_rx_valid`` high. An early beat
-commits when no ``tl_rx_cancel`` follows it, also when beat 1 (or 3) has no
-slot to release. A lane's slot
-is present when its ``tl_rx_slot_valid`` bit is set, which the block does only
-for a slot whose format code is not 0. Lane j holds the j-th whole slot of the
+before the CRC verdict of their half, and are then marked by ``tl_rx_early``. In
+the next cycle exactly one of ``tl_rx_commit`` and ``tl_rx_cancel`` is high:
+``tl_rx_commit`` when the half passed, also when beat 1 (or 3) has no slot to
+release, and ``tl_rx_cancel`` otherwise, including a cycle without a beat on
+``am_rx`` and a link reset. Neither is high in any other cycle, and they are
+never high together. ``tl_rx_commit`` can be high with ``tl_rx_valid`` (beat 1
+or 3 released as beat 0 or 2 commits), while ``tl_rx_valid`` and
+``tl_rx_cancel`` are never high together. A beat without ``tl_rx_early`` is
+committed as it is released.
+
+A lane's slot is present when its ``tl_rx_slot_valid`` bit is set: every data
+slot of a line, whatever its bits, and every header whose format code is not
+0. Lane j holds the j-th whole slot of the
 flit's beat in flit order (beat 0: slots 0 to 2 in lanes 0 to 2; beat 1: slots
 3 to 6; beat 2: slots 7 to 10; beat 3: slots 11 to 13 in lanes 0 to 2), and
-lanes are not packed together. A link reset withdraws an early beat that no
-verdict has committed yet, and the transaction layer drops it as it would on a
-cancel. ``tl_rx_slot`` carries zeros in absent
+lanes are not packed together. ``tl_rx_slot`` carries zeros in absent
 lanes and when ``tl_rx_valid`` is low.
 
 The transaction layer must hold the slots of one early beat (three slots at
-most) outside its credited receive buffers, and assign credits when the beat
-commits. A corrupted header that passes no CRC can still release up to three
+most) outside its credited receive buffers, act on them only after
+``tl_rx_commit``, and assign credits then. A corrupted header that passes no CRC can still release up to three
 slots that no credit covers, and these are always cancelled in the next cycle.
 
 ``crd_free`` counts receive buffers that the transaction layer has emptied. The
 block returns them to the far side in the next sequenced flit that it builds.
+It counts ``crd_free`` given in cycle n only when ``tl_link_up`` is high in
+cycles n and n+1. After ``tl_link_up`` rises, the
+transaction layer declares every free receive buffer in this way, which gives
+the far side its transmit credits.
 
 Transmit, ARB/MUX (east edge)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -187,7 +201,6 @@ edge at which it is taken, and ``axi_rvalid`` rises at that edge.
 offset name             access reset        fields
 ====== ================ ====== ============ =================================================
 0x00   ``ID``           RO     0x434C0100   block identifier and revision
-0x04   ``CREDIT_GRANT`` RW     0x00404040   receive credits granted at initialization: request 7:0, response 15:8, data 23:16
 0x08   ``REPLAY_TIMER`` RW     0x00000800   15:0 cycles without acknowledgment progress before a timer replay; a value under 256 is stored as 256
 0x0C   ``REPLAY_LIMIT`` RW     0x00000008   7:0 consecutive replays that raise the link error; 0 never raises it
 0x10   ``STATUS``       RO     0x00000000   0 link up, 1 replay due or in progress, 2 retry buffer full, 3 receiver waiting for a replay, 25:16 next transmit sequence number
@@ -201,10 +214,9 @@ offset name             access reset        fields
 
 Unlisted bits read as 0. The counters are 32 bits wide and wrap. ``STATUS``,
 ``ERROR``, the counters and ``TX_CREDITS`` are link state: a link reset clears
-them and a register reset leaves them as they are. ``CREDIT_GRANT``,
-``REPLAY_TIMER`` and ``REPLAY_LIMIT`` return to their reset values on a register
-reset alone, and the link goes on running with those values.
-``CREDIT_GRANT`` is read at the next link initialization. ``REPLAY_TIMER`` and
+them and a register reset leaves them as they are. ``REPLAY_TIMER`` and
+``REPLAY_LIMIT`` return to their reset values on a register reset alone, and
+the link goes on running with those values. ``REPLAY_TIMER`` and
 ``REPLAY_LIMIT`` act from the cycle after the write.
 
 A write of 1 clears an ``ERROR`` bit at the ``clk`` edge in the middle of the
@@ -226,15 +238,18 @@ the edges that end cycles s+2 to r+1, and the staging queue, which drives
 port                                    in reset                         after the reset
 ======================================= ================================ ==========================================
 ``tl_tx_ready``                         low from cycle s+2               low until the link is up
-``tl_tx_crd_avail_*``                   0 from cycle s+3                 0 until the link is up
-``tl_rx_valid``, ``tl_rx_cancel``       low from cycle s+3               as received
+``tl_tx_crd_avail_*``, ``tl_link_up``   0 from cycle s+3                 0 until the link is up
+``tl_rx_valid``, ``tl_rx_early``        low from cycle s+3               as received
+``tl_rx_commit``                        low from cycle s+3               as received
+``tl_rx_cancel``                        high in cycle s+3 after an early as received
+                                        beat in cycle s+2, then low
 ``am_tx_valid``                         low from cycle s+3               initialization flits
 ``am_rx_*``                             beats from cycle s+1 dropped     first beat received: the one in cycle r+2
 ======================================= ================================ ==========================================
 
 The first initialization flit leaves in cycle r+6 when ``am_tx_ready`` is
-high in cycle r+2. An early beat on ``tl_rx`` that no verdict committed before
-the reset is withdrawn by it (see the receive ports above).
+high in cycle r+2. An early beat on ``tl_rx`` in cycle s+2 is cancelled in cycle
+s+3, so the reset never leaves an early beat without its commit or cancel.
 
 The register reset acts alike on ``reg_clk`` cycles: ``axi_awready``,
 ``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low
@@ -254,5 +269,6 @@ are stitched after placement, each on one clock: chain 15 on ``reg_clk``, the
 others on ``clk``. The retry buffer's falling-edge registers form chain 0,
 which begins and ends with rising-edge flops, and a run of falling-edge flops
 between rising-edge ones shifts one cycle shorter than its length. The scan
-flops have only an inverted output, so every stage inverts. Leaving shift mode
-needs a link reset.
+flops have only an inverted output, so every stage inverts. The register
+block's flops are on chain 15, so leaving shift mode needs both resets, each
+held for at least two cycles of its own clock, before the first transfer.

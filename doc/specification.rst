@@ -41,9 +41,31 @@ Slot 3 is split: its bytes 0 to 5 are the last six bytes of beat 0 and its
 bytes 6 to 15 open beat 1. Beats 0 to 3 therefore hold 3, 4, 4 and 3 whole
 slots on receive (slots 0-2, 3-6, 7-10 and 11-13).
 
-Each slot carries its own validity. Its bits 3:0 are its format code, as in the
-transaction layer's slot formats, and code 0 marks an empty slot, which is sent
-as 16 zero bytes.
+Slots
+~~~~~
+
+A slot is either a message header or 16 bytes of data. A header's bits 3:0 are
+its format code, as in the transaction layer's slot formats. Code 0 marks an
+empty slot, which is sent as 16 zero bytes. Codes 1 to 7 are messages without
+data, and codes 8 to 15 are messages followed by one 64-byte line, which takes
+the next four slots. Together with its header the line forms a run of five
+slots. Data slots have no format code, so any value is valid data, zeros
+included, and a receiver tells them from headers only by counting from their
+header.
+
+Slots are counted in flit order: slots 0 to 13 of a sequenced flit, then slot 0
+of the next sequenced flit from the same end. A run can therefore cross a
+beat, a half or a flit. Control and initialization flits carry no slots and do
+not interrupt a run. No empty slot may stand inside a run, and the packer never
+sends one there (see `Building flits`_). The one exception is a flit cut short
+when the block goes down, whose slots are lost with it: a link reset stops
+the flit on ``am_tx``, and a far end that has just been reset drops every
+sequenced flit until it has received an initialization flit.
+
+For example, a read response for a zeroed line is a header of code 9 in slot 5
+and four slots of zeros in slots 6 to 9. The receiver releases all five, with
+``tl_rx_slot_valid`` set for each, and the slot that follows in slot 10 is read
+as a header again.
 
 Header
 ~~~~~~
@@ -62,9 +84,9 @@ bits     field          meaning
 38:29    ``req_seq``    first sequence number to resend
 40:39    ``req_tag``    tag of the request
 47:41    reserved       0
-55:48    ``crd_req``    request credits returned (initialization: granted)
-63:56    ``crd_rsp``    response credits returned (initialization: granted)
-71:64    ``crd_data``   data credits returned (initialization: granted)
+55:48    ``crd_req``    request credits returned (initialization: 0)
+63:56    ``crd_rsp``    response credits returned (initialization: 0)
+71:64    ``crd_data``   data credits returned (initialization: 0)
 79:72    reserved       0
 ======== ============== ===========================================================
 
@@ -120,22 +142,34 @@ Building flits
 
 Beats from the transaction layer pass the west input register and, when the
 packer is stopped or busy, the staging queue of ``STAGE_DEPTH`` beats (8 by
-default, 2 to 8 accepted). Their present slots enter a slot FIFO in order. At
+default, 2 to 8 accepted). Their present slots enter a slot FIFO of seven
+slots in order. At
 each flit boundary the packer picks what to send next, in this order:
 
 1. An initialization flit while the link is not up.
 2. A replay, when one is due (see `Replay`_).
-3. A new sequenced flit, when the retry buffer is not full and the slot FIFO
-   holds a slot or credit returns are due.
+3. A new sequenced flit, when the retry buffer is not full and the packer holds
+   a slot that it may send (see below) or credit returns are due.
 4. A control flit, when a header is due.
 5. Nothing, with ``am_tx_valid`` low.
 
 A flit starts only when the last sampled ``am_tx_ready`` was high, and then
 leaves in four consecutive cycles. The packer fills each beat of a sequenced
-flit from whatever slots it holds when it builds that beat: 4 slots for beat 0
-(slots 0 to 3), then 3, 4 and 3. A slot that arrives while a flit is in
+flit from the slots it holds when it builds that beat: at most 4 slots for beat
+0 (slots 0 to 3), then 3, 4 and 3. A slot that arrives while a flit is in
 progress joins that flit's next beat, and the places left empty are sent as
-empty slots. A sequenced flit carries the credit returns that are due when its
+empty slots.
+
+Because a beat cannot wait once its flit has started, the packer never takes a
+run's header before it holds the whole run. It takes into a beat no slot beyond
+the last slot that ends a run (a header without data, or the fourth data slot
+of a line) among the slots in the slot FIFO and in the staging queue's oldest
+beat. The rest of a run that continues into the next beat or the next flit is
+therefore always already held, and no empty slot falls inside a run. For
+example, with an empty slot FIFO and a staging beat that holds a header of code
+8 and two of its data slots, beat 0 of a new flit is sent with no slots, and the
+run waits for its last two data slots. The transaction layer may present a run
+over several of its beats, with cycles without a beat between them. A sequenced flit carries the credit returns that are due when its
 beat 0 is built, at most 255 of each kind, and these are taken off the
 credit-return counters.
 
@@ -221,7 +255,8 @@ Receive
 -------
 
 The receiver keeps the expected sequence number, a bit that says half 0 of
-that flit has been delivered, and the replay request that it sends.
+that flit has been delivered, the number of data slots still due from the last
+delivered header, and the replay request that it sends.
 
 Release and cancel
 ~~~~~~~~~~~~~~~~~~
@@ -234,10 +269,30 @@ released, beat 0 is committed, and half 0 counts as delivered. When it fails,
 the same copy passed and showed the expected number. Beat 3 carries the verdict
 of half 1, which releases beat 3's slots and commits beat 2, or cancels beat 2.
 When half 1 is delivered the expected number advances and the half-0 bit
-clears. A beat with no present slot is not released, and no cancel follows it.
-When beat 1 or 3 holds no slot, the early beat before it commits without a
-release, so an early beat is committed exactly when no ``tl_rx_cancel``
-follows it in the next cycle.
+clears. A beat with no present slot is not released.
+
+An early beat (beat 0 or 2) is released with ``tl_rx_early`` set, and in the
+next cycle exactly one of ``tl_rx_commit`` and ``tl_rx_cancel`` follows.
+``tl_rx_commit`` follows when the verdict of its half passes, also when the
+half's second beat holds no slot to release. ``tl_rx_cancel`` follows in every
+other case: a failed half, a cycle without a beat on ``am_rx`` after beat 0 or
+2, a new first beat, or a link reset. A beat released without ``tl_rx_early``
+is committed as it is released. The transaction layer acts on an early beat's
+slots only after ``tl_rx_commit``.
+
+Slots and data
+~~~~~~~~~~~~~~
+
+A lane is present when it holds a data slot or a header whose code is not 0. The
+receiver tells data from headers by counting from the last header with data
+(see `Slots`_). It keeps the count of data slots still due at the start of the
+next undelivered half, and updates it only when a half is delivered. Within one
+copy of a flit the count runs on from beat to beat: beat 0 and the first
+checked beat of a copy whose half 0 was delivered earlier start from the kept
+count, and every other beat starts where the beat before it ended. A half that
+fails, and every copy that is dropped, leave the kept count as it was. A link
+reset and an accepted initialization flit clear it, so the first slot after the
+link comes up is read as a header.
 
 Header fields
 ~~~~~~~~~~~~~
@@ -307,7 +362,9 @@ Malformed beat sequences
 A flit starts with a beat that has ``am_rx_first`` set and takes the beats of
 the next three cycles. The receiver drops a beat that arrives outside a flit.
 A cycle without a beat, or a new first beat, ends the flit in progress, and
-an early beat of that flit that no verdict has committed is cancelled. A flit
+an early beat of that flit that no verdict has committed is cancelled in the
+next cycle. A new first beat right behind an early beat is not released, so
+that its release never meets that cancel. A flit
 that starts before the previous one has ended has its beat 0 unpacked and
 checked as if it continued that flit, so its half 0 fails, an early release of
 its beat 0 is cancelled, and the rules for a failed half apply. The PHY never
@@ -317,22 +374,41 @@ Link initialization
 -------------------
 
 After a link reset the block is down. While down it sends initialization flits,
-back to back as ``am_tx_ready`` allows. Their credit fields carry the grants of
-``CREDIT_GRANT``, and ``init_ack`` says whether it has received an
-initialization flit since it went down. While down, ``tl_tx_ready`` is low and
-the transmit credits read 0. Going down, by a link reset or by an
-initialization flit, also empties the staging queue and the slot FIFO. Their
-slots are lost like flits in flight, since the credits that they used belong
-to the far end's old grant. So is a beat taken in the last cycle before
-``tl_tx_ready`` falls. The interface description gives the cycles.
+back to back as ``am_tx_ready`` allows. Their credit fields are 0, and
+``init_ack`` says whether it has received an initialization flit since it went
+down. While down, ``tl_link_up`` and ``tl_tx_ready`` are low and the transmit
+credits read 0. Going down, by a link reset or by an initialization flit, also
+empties the staging queue and the slot FIFO and clears the receive count of
+data slots due. Their slots are lost like flits in flight, since the credits
+that they used belong to the far end's old pool. So is a beat taken in the
+last cycle before ``tl_tx_ready`` falls. The interface description gives the
+cycles.
+
+The transaction layer learns of every restart from ``tl_link_up``. When it
+falls, every slot already handed to the block and every run cut short in
+either direction is lost, and the transaction layer drops what it holds of
+them. After ``tl_link_up`` rises it starts again at a message header, and it
+declares all of its free receive buffers through ``tl_rx_crd_free_*``. The
+block counts ``crd_free`` only when it was given while ``tl_link_up`` was high
+and the link is still up, and its credit-return counters hold 0 while the link
+is down. The declared buffers go to the far end as ordinary credit returns in
+sequenced flits, so each end's transmit credits start at 0 when it comes up
+and grow with the returns. No figure from before the restart survives it, and
+a pool that the transaction layer still partly holds is never granted in full.
+A return that was counted but not yet sent when the link goes down is dropped,
+since the declaration after the restart covers it.
+
+The receive count of data slots restarts when the link goes down, not when it
+comes up. The flit that brings the link up is taken as usual, and its slots,
+if it has any, reach ``tl_rx`` one or two cycles before ``tl_link_up`` rises. A
+far end that follows these rules has no credits yet at that point and sends
+none.
 
 Receiving an initialization flit whose half 0 passes resets the receiver's
-expected number and half-0 bit, the replay request and tags, the transmitter's
-``next`` and ``acked`` pointers, the replay state and the credit-return counters,
-and records the flit's grants. Sequenced flits that were unacknowledged are
-lost. The transmit credits are set to the grants last recorded when the block
-comes up, and only then, so that a second initialization flit received while
-down cannot add the grant again to credits already in use. Then:
+expected number and half-0 bit, the receive count of data slots due, the
+replay request and tags, the transmitter's ``next`` and ``acked`` pointers, the
+replay state and the credit-return counters. Its credit fields are ignored.
+Sequenced flits that were unacknowledged are lost. Then:
 
 - A block that is down becomes up when the flit's ``init_ack`` is 1.
 - A block that is up goes down when ``init_ack`` is 0, since the far side was
@@ -378,8 +454,12 @@ the interface description.
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1, both
 clocks run at 100 MHz and every clock gate is open through its test enable.
-Capture at speed is the ``func`` mode. Shifting scrambles the link state, so
-leaving ``shift`` needs a link reset.
+Capture at speed is the ``func`` mode. The ``reg_clk`` flops are on a scan chain
+too, so shifting scrambles the configuration registers and the AXI4-Lite
+slave's state as well as the link state. Leaving ``shift`` therefore needs both
+resets, ``rst_n`` and ``reg_rst_n``. A link reset alone would keep whatever the
+shift left in the registers, for example a replay timer near zero that replays
+without end, or a read response that no request caused.
 
 Clocks
 ------
@@ -445,6 +525,10 @@ the verdict writes them.
        slots waiting in the slot FIFO
      - open
      - contention
+   * - transmit, header of a line whose data slots the transaction layer has
+       not all presented yet
+     - open
+     - counts from the last data slot
    * - receive, a half's last beat on ``am_rx`` to its slots on ``tl_rx``
      - 3
      -
@@ -470,19 +554,19 @@ Sizes
 Utilization is the standard-cell area, with every flop counted at its scan
 flop's size, over the row area left outside macros, halos and placement
 blockages. Taps are not counted. The target at the floorplan is 52%. The
-synthesized netlist at ``STAGE_DEPTH`` 8 has 8,043 um2 of cells at scan size,
-so the rows need 15,467 um2. With a band height of 84 um plus halos, a core of
+synthesized netlist at ``STAGE_DEPTH`` 8 has 8,560 um2 of cells at scan size,
+so the rows need 16,461 um2. With a band height of 84 um plus halos, a core of
 width w gives rows of about (1.5w - 2 x 86)(w - 2), which reaches that area
-at w = 174 um.
+at w = 176.6 um.
 
 A band of eight macros with the architecture's channels of 9 um and a 6 um
-gap at the north centre is 175.8 um wide, wider than that core. The flow
-therefore narrows the four channels of each band alike, to 8.48 um, and never
-below 7 um, which still carries the pin escapes of two macros on M4. The die
-is 174.96 by 262.44 um, with 0.54 um between core and die on every side, and
-the utilization at the floorplan is 51.9% (8,043 um2 over 15,493 um2 of rows).
-Placement, the clock tree and timing repair bring the cells to 9,667 um2, or
-62.4% of the same rows.
+gap at the north centre is 175.8 um wide, which fits that core. The flow would
+narrow the four channels of each band alike if a smaller netlist made the core
+narrower than the band, but never below 7 um, which still carries the pin
+escapes of two macros on M4. The die is 177.66 by 266.49 um, with 0.54 um
+between core and die on every side, and the utilization at the floorplan is
+52.0% (8,560 um2 over 16,448 um2 of rows). Placement, the clock tree and timing
+repair bring the cells to 10,309 um2, or 62.7% of the same rows.
 
 Macros
 ~~~~~~
@@ -527,13 +611,16 @@ Power grid
 The grid has M1 and M2 rails, M5 and M6 straps over rows and macros, M7 straps
 of 0.544 um under the M9 straps (which join M6 to M8, since M6 and M8 run the
 same way), M8 straps of 1.6 um every 10.8 um per rail, and M9 straps of 1.6 um
-every 20 um per rail. M8 and M9 are the block's supply pins and carry no
-signal. At about 100 mW, of which 48 mW are the 3 mW assumed for each macro,
-the cells' 52 mW sit in the logic band at about 3.2 W/mm2. With the chip grid
-feeding each M9 strap every 40 um (VSS 20 um off VDD), the first analysis of
-the placed design gave 9.1 mV of static drop on VDD, 1.3% of 0.7 V, against
-the 2% limit. That analysis used the plan's power spread by cell area, not a
-simulated workload, and is an estimate.
+every 16 um per rail, the first 3 um inside the core. M8 and M9 are the block's
+supply pins and carry no signal. At about 100 mW, of which 48 mW are the 3 mW
+assumed for each macro, the cells' 52 mW sit in the logic band at about 3.2
+W/mm2. With the chip grid feeding each M9 strap every 40 um (VSS 20 um off
+VDD), the first analysis of the placed design gave 9.1 mV of static drop on
+VDD, 1.3% of 0.7 V, against the 2% limit. That analysis used the plan's power
+spread by cell area, not a simulated workload, and is an estimate. Sign-off's
+analysis with the workload's activity (155 mW) read 2.02% on VDD at a 20 um
+strap pitch, where the west edge's cells lay 15.5 um from the first VDD strap,
+so the pitch was reduced to 16 um (see the run records).
 
 Protocol models
 ---------------
@@ -603,14 +690,15 @@ Sizes and results
 ==================== ========================================== ========== ==========
 model                size                                       states     time
 ==================== ========================================== ========== ==========
-message              sequence numbers mod 4, retry buffer of 2  941,350    119 s
+message              sequence numbers mod 4, retry buffer of 2  941,350    129 s
                      flits, channels 2 flits deep, 3 flits each
                      way from power-on, 2 faults (a corrupted
                      half, or at most once a link reset)
-cycle                sequence numbers mod 4, retry buffer of 2  266,425    100 s
+cycle                sequence numbers mod 4, retry buffer of 2  314,583    185 s
                      flits, 2 flits from the far end, 2 beats
                      from our transaction layer, staging queue
-                     of 2, 2 corrupted halves on ``am_rx``
+                     of 2, 2 corrupted halves on ``am_rx``,
+                     a missing cycle before beat 1 or 3
 ==================== ========================================== ========== ==========
 
 Times are with 4 threads on a busy machine and vary by about 10% from run
@@ -619,17 +707,27 @@ to run. Both models pass with the rules as now written.
 What the models leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Neither model has credit counts or grants, slot packing, reserved flit types,
-``am_tx_ready`` back-pressure, or the registers beyond a count of consecutive
-replays. A corrupted half always fails its CRC. With two faults, no run issues
+Neither model has credit counts, slot contents or the count of data slots,
+reserved flit types, ``am_tx_ready`` back-pressure, or the registers beyond a
+count of consecutive replays. A corrupted half always fails its CRC. With two faults, no run issues
 more than two replay requests, so the 2-bit tag never wraps. Tags are only
 skipped when a request is served before the far end sees it, so a wrap needs
 three skipped requests in a row, and its effect is that the fourth request is
 ignored and served by the replay timer instead.
 
+The cycle model checks that every early beat is followed by exactly one of
+commit and cancel, and neither comes in any other cycle, also when the PHY
+leaves out the cycle before beat 1 or 3. Each half there has one beat with
+slots and one without, in both orders. The count of data slots and the
+declaration of receive buffers after a restart are checked in the Python
+reference model only, whose tests cover a zeroed line, runs across beats,
+halves and flits, a failed half 1 after a delivered half 0 with a run across
+the halves, and restarts with receive buffers still held.
+
 The message model has no beats or pipeline timing, and takes a raw flit, its
 status and its corrected copy as one step. It has no corrected copy of a flit
-that did not fail. The cycle model has no link initialization or reset, sends
+that did not fail. The cycle model has no link initialization or reset, so the cancel of an
+early beat by a link reset is checked by the bench alone. It sends
 our flits to the far end without faults, and takes one flit per beat from the
 transaction layer. Its staging queue is the smallest accepted (2 beats) and is
 never full during a replay.
