@@ -65,11 +65,13 @@ $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb flow/netlist.tcl
 	    || { tail -n 20 $(FLOW_RESULTS)/3_place_netlist.log; exit 1; }
 
 # Full sign-off of the routed block, then the project's own checks
-# Both run even when the first fails, and either failure fails the target.
+# Both run even when the first fails, and either failure fails the target. The run's figures go to
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?= --record -j 8
 .PHONY: signoff
 signoff: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(SYNTH_NETLIST)
 	@status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD_DIR)/signoff/cxl_link || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/cxl_link || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	exit $$status
 

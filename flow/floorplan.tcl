@@ -246,8 +246,8 @@ set logic_middle [expr {($logic_bottom + $logic_top) / 2}]
 
 set west_tx [ordered_ports {tl_tx_slot tl_tx_slot_valid tl_tx_valid tl_tx_ready
     tl_tx_crd_used_req tl_tx_crd_used_rsp tl_tx_crd_used_data
-    tl_tx_crd_avail_req tl_tx_crd_avail_rsp tl_tx_crd_avail_data}]
-set west_rx [ordered_ports {tl_rx_valid tl_rx_cancel tl_rx_slot_valid
+    tl_tx_crd_avail_req tl_tx_crd_avail_rsp tl_tx_crd_avail_data tl_link_up}]
+set west_rx [ordered_ports {tl_rx_valid tl_rx_early tl_rx_commit tl_rx_cancel tl_rx_slot_valid
     tl_rx_crd_free_req tl_rx_crd_free_rsp tl_rx_crd_free_data tl_rx_slot}]
 set east_tx [ordered_ports {am_tx_data am_tx_first am_tx_valid am_tx_ready}]
 set east_rx [ordered_ports {am_rx_valid am_rx_first am_rx_corrected am_rx_fec_valid am_rx_fec_status am_rx_data}]
