@@ -521,14 +521,14 @@ the verdict writes them.
    * - transmit, behind a control or initialization flit already started
      - up to 7
      - contention
+   * - transmit, a line's last data slot behind a control flit that started
+       while the packer waited for it
+     - up to 8
+     - contention
    * - transmit, packer stopped (replay, ``am_tx_ready`` low, buffer full) or
        slots waiting in the slot FIFO
      - open
      - contention
-   * - transmit, header of a line whose data slots the transaction layer has
-       not all presented yet
-     - open
-     - counts from the last data slot
    * - receive, a half's last beat on ``am_rx`` to its slots on ``tl_rx``
      - 3
      -
@@ -537,7 +537,11 @@ the verdict writes them.
      - same cycle
 
 The cap is six cycles in each direction, port registers included, without
-contention.
+contention. The slots of a line count from the cycle in which its last data
+slot is taken, because the packer holds the header until then. A header that
+is due can start a control flit in that wait, and the line then follows the
+control flit with its last data slot in beat 1, since a beat holds at most four
+of a line's five slots.
 
 Floorplan
 ---------
