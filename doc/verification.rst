@@ -392,8 +392,8 @@ Mutants
 
 ``signoff run signoff/cxl_link.toml --only mutants`` draws 30 mutants over all
 modules and 20 more in control logic, and the bars are 26 and 14 caught. Our
-last run (signoff 1.6d, default seed), on the RTL with data runs, link
-restarts and early commits, gave:
+last run (signoff 1.6d, default seed), on the RTL of commit bcad494 with data
+runs, link restarts and early commits, gave:
 
 ================ ========= =========== ========== ===========
 draw             mutants   caught      equivalent survivors
@@ -449,5 +449,11 @@ No mutant of the last draw survived. Other limits of the bench:
   credit classes (1 to 3, 4 to 7, 8 to 15) is the bench's own.
 - Counterexample 3 passes because the bench's physical link drops what is in
   flight at a link reset. The block cannot enforce that rule itself.
-- Scan shift is not run by this bench.
+- Scan shift is not run by this bench. The project's scan simulation of the
+  routed netlist (``make check-scan``) shifts every chain, then leaves shift
+  with both resets, checks that the register slave is idle and reads
+  ``REPLAY_TIMER``, ``REPLAY_LIMIT`` and ``ERROR`` back. With the link reset
+  alone it failed as it should (seed 2: ``REPLAY_TIMER`` read 0x2e29), and
+  with seed 3 it passed by chance, because the shifted data happened to leave
+  the register reset's own flops asserted.
 - The random run uses two seeds, 3 and 4, in one run.

@@ -135,3 +135,21 @@ columns read n/a. Area is standard-cell area in um2 without the macros.
      - 4
      - 9741
      - `M9 strap pitch <pdn-pitch.rst>`_
+   * - signoff-full-c
+     - sign-off of final-c, to the end
+     - +39.9
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 9735
+     - `full sign-off to the end <signoff-full-c.rst>`_
+   * - final-e
+     - final
+     - +41.5
+     - 0
+     - +4.5
+     - 0
+     - 0
+     - 10309
+     - RTL of design review R17 to R19, 16 um M9 pitch, routing repair stage (no marker to repair); `routing repair <route-repair.rst>`_
