@@ -595,9 +595,17 @@ West and east pins lie within the logic band's height on M4 and M6, in slot
 and bit order, transmit in the upper half and receive in the lower. The north
 pins (``axi_*``, clocks, resets and scan) lie above the central gap on M5 and
 M7 at a pitch of 0.144 um, with ``clk`` at the centre on M7. Every west and
-east port has its register next to its pin. The north port registers sit at
-the logic band's north edge, about 90 um from their pins, which the north
-budgets allow.
+east port has its own register, with only buffers between pin and register.
+The placer does not hold these registers at the pins. It puts each one where
+the logic behind it pulls, and the port budgets cover the wire. On the layout
+final-e the west output registers lie within 38 um of the west edge (median
+5 um), but the east input registers lie 40 to 158 um from the east edge
+(median 121 um), the west input registers up to 128 um from the west edge and
+the east output registers up to 125 um from the east edge. Sign-off's port
+audit passes with these distances. The plan had every such register next to
+its pin, so this is a difference from the plan, and it is listed in the README
+among the open items. The north port registers sit at the logic band's north
+edge, about 90 um from their pins, which the north budgets allow.
 
 Clock tree
 ~~~~~~~~~~

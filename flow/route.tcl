@@ -24,6 +24,13 @@ repair_design -slew_margin 25
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -skip_pin_swap
 repair_timing -hold -hold_margin 6
+
+# Hold repair puts small buffers on long nets, such as the east input pins' wires to their
+# registers, so transitions are repaired once more after it. One such buffer read 124.5 ps at
+# sign-off without this pass.
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 25
+set_case_analysis 0 [get_ports scan_en]
 detailed_placement
 global_route -end_incremental -congestion_report_file $results/5_1_congestion_repair.rpt
 global_connect
