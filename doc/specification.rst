@@ -598,7 +598,7 @@ M7 at a pitch of 0.144 um, with ``clk`` at the centre on M7. Every west and
 east port has its own register, with only buffers between pin and register.
 The placer does not hold these registers at the pins. It puts each one where
 the logic behind it pulls, and the port budgets cover the wire. On the layout
-final-e the west output registers lie within 38 um of the west edge (median
+final-f the west output registers lie within 38 um of the west edge (median
 5 um), but the east input registers lie 40 to 158 um from the east edge
 (median 121 um), the west input registers up to 128 um from the west edge and
 the east output registers up to 125 um from the east edge. Sign-off's port

@@ -153,3 +153,12 @@ columns read n/a. Area is standard-cell area in um2 without the macros.
      - 0
      - 10309
      - RTL of design review R17 to R19, 16 um M9 pitch, routing repair stage (no marker to repair); `routing repair <route-repair.rst>`_
+   * - final-f
+     - sign-off (A0)
+     - +47.8
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 10309
+     - `A0 sign-off <signoff-a0.rst>`_, SIGNOFF PASS
