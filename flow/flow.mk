@@ -110,3 +110,42 @@ picture: $(FLOW_RESULTS)/3_place.png doc/layout.png
 
 check-floorplan: $(FLOW_RESULTS)/2_floorplan.def $(FLOW_RESULTS)/3_place.def $(FLOW_RESULTS)/scan_chains.tsv
 	$(PYTHON) scripts/check_floorplan.py --platform $(FLOW_PLATFORM) --results $(FLOW_RESULTS) --flow flow
+
+# Hand-off views: abstract LEF, pin order, plain SDC of each mode, and a Liberty model of each
+# corner, beside copies of the GDS, DEF, netlist and SPEF
+VIEWS_DIR ?= $(BUILD_DIR)/views
+VIEW_CORNERS := ss ff
+STAMP_FILES_views = flow/views.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC)
+VIEW_ABSTRACT := $(addprefix $(VIEWS_DIR)/,cxl_link.lef cxl_link.pins.tsv)
+VIEW_SDC := $(VIEWS_DIR)/cxl_link_func.sdc $(VIEWS_DIR)/cxl_link_shift.sdc
+VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/cxl_link_$(corner).lib)
+VIEW_COPIES := $(addprefix $(VIEWS_DIR)/cxl_link,.gds .def .v .spef)
+
+# Run one view session: $(1) kind, $(2) its setting, $(3) log name
+define view_session
+	@mkdir -p $(VIEWS_DIR)
+	VIEWS_DIR=$(VIEWS_DIR) VIEW_KIND=$(1) $(2) $(PNR) -threads $(FLOW_THREADS) flow/views.tcl > $(VIEWS_DIR)/$(3).log 2>&1 \
+	    || { tail -n 20 $(VIEWS_DIR)/$(3).log; exit 1; }
+endef
+
+$(VIEW_ABSTRACT) &: $(FLOW_RESULTS)/6_final.odb $(call stamp,views)
+	@rm -f $(VIEW_ABSTRACT)
+	$(call view_session,abstract,,abstract)
+	@for view in $(VIEW_ABSTRACT); do test -s $$view || { echo "views: no $$view"; exit 1; }; done
+
+$(VIEWS_DIR)/cxl_link_%.sdc: $(FLOW_RESULTS)/6_final.odb $(call stamp,views)
+	@rm -f $@
+	$(call view_session,sdc,VIEW_MODE=$*,sdc_$*)
+	@test -s $@
+
+$(VIEWS_DIR)/cxl_link_%.lib: $(FLOW_RESULTS)/6_final.odb $(call stamp,views)
+	@rm -f $@
+	$(call view_session,liberty,VIEW_CORNER=$*,liberty_$*)
+	@test -s $@
+
+$(VIEWS_DIR)/cxl_link.%: $(FLOW_RESULTS)/6_final.%
+	@mkdir -p $(VIEWS_DIR)
+	cp $< $@
+
+.PHONY: views
+views: $(VIEW_ABSTRACT) $(VIEW_SDC) $(VIEW_MODELS) $(VIEW_COPIES)

@@ -1,0 +1,96 @@
+# Hand-off views of the routed block
+#
+# VIEW_KIND abstract writes the abstract LEF and the pin order, sdc the constraints of the mode in
+# VIEW_MODE as plain SDC, and liberty the timing model of the corner in VIEW_CORNER. Each corner
+# gets a session of its own, because with both corners loaded the fast model takes the slow
+# corner's clock-to-output times and hides hold misses at the next level.
+
+set platform $::env(FLOW_PLATFORM)
+set results $::env(FLOW_RESULTS)
+set views $::env(VIEWS_DIR)
+set kind $::env(VIEW_KIND)
+set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "ss"}]
+set_thread_count $::env(FLOW_THREADS)
+suppress_message STA 1212
+file mkdir $views
+
+# Liberty of one corner
+set tag [dict get {ss SS ff FF} $corner]
+set lib_dir $platform/lib/NLDM
+define_corners $corner
+foreach vt {LVT RVT SLVT} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+}
+read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
+
+read_db $results/6_final.odb
+set block [ord::get_db_block]
+
+if {$kind eq "abstract"} {
+    write_abstract_lef -bloat_occupied_layers $views/cxl_link.lef
+
+    # Pin order of the signal pins: west and east from north to south, north from west to east.
+    # The supplies are the M8 and M9 straps over the whole block.
+    set units [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set rows {}
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getSigType] in {POWER GROUND}} {
+            continue
+        }
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $units}]
+                set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $units}]
+                set layer [[$box getTechLayer] getName]
+                set distances [list \
+                    [list west [expr {$x - [$die xMin] / double($units)}]] \
+                    [list east [expr {[$die xMax] / double($units) - $x}]] \
+                    [list north [expr {[$die yMax] / double($units) - $y}]] \
+                    [list south [expr {$y - [$die yMin] / double($units)}]]]
+                set edge [lindex [lsort -real -index 1 $distances] 0 0]
+                set along [expr {$edge in {west east} ? -$y : $x}]
+                lappend rows [list $edge $along [$bterm getName] [$bterm getIoType] $layer $x $y]
+            }
+        }
+    }
+    set pins [open $views/cxl_link.pins.tsv w]
+    puts $pins "# edge\torder\tport\tdirection\tlayer\tx_um\ty_um"
+    foreach edge {west north east south} {
+        set order 0
+        foreach row [lsort -real -index 1 [lsearch -all -inline -index 0 $rows $edge]] {
+            lassign $row edge along name direction layer x y
+            puts $pins [format "%s\t%d\t%s\t%s\t%s\t%.3f\t%.3f" $edge $order $name [string tolower $direction] $layer $x $y]
+            incr order
+        }
+    }
+    close $pins
+
+} elseif {$kind eq "sdc"} {
+    # Constraints of one mode as plain SDC, with the port budgets resolved against the tree
+    set mode $::env(VIEW_MODE)
+    set ::clock_tree_built 1
+    read_sdc [dict get [list func $::env(FLOW_SDC) shift $::env(FLOW_SHIFT_SDC)] $mode]
+    write_sdc -no_timestamp $views/cxl_link_$mode.sdc
+} else {
+    # The model is written from the functional constraints without the port drive and load, which
+    # the next level sets itself, or every arc would carry the driving cell's delay.
+    read_spef $results/6_final.spef
+    set source [open $::env(FLOW_SDC)]
+    set text [read $source]
+    close $source
+    set filtered [open $views/cxl_link_model.sdc w]
+    foreach line [split $text "\n"] {
+        if {![regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
+            puts $filtered $line
+        }
+    }
+    close $filtered
+    set ::clock_tree_built 1
+    read_sdc $views/cxl_link_model.sdc
+    write_timing_model -corner $corner -library_name cxl_link_$corner $views/cxl_link_$corner.lib
+}
