@@ -1,0 +1,53 @@
+# B0 stepping: the hold and transition ECO on A0's routed database, and its sign-off
+#
+# The ECO reads A0's final database and writes B0's beside it, so make rebuilds A0 first
+# wherever A0's own inputs changed.
+
+B0_RESULTS ?= $(BUILD_DIR)/b0
+B0_START ?= $(FLOW_RESULTS)/6_final.odb
+B0_SDC ?= constraints/cxl_link_b0.sdc
+B0_SIGNOFF_CONFIG := signoff/cxl_link_b0.toml
+B0_SIGNOFF_FLAGS ?= -j 8
+
+# A0's parasitics as sign-off extracts them
+# The router's own extraction gives a port net the same capacitance as sign-off's but spreads it
+# along the wire, and it read the AXI outputs' transitions up to 25 ps faster. The ECO therefore
+# times A0 on sign-off's extraction.
+B0_A0_SIGNOFF = $(B0_RESULTS)/a0_signoff
+B0_PARASITICS = $(B0_A0_SIGNOFF)/parasitics/SS.spef
+
+$(B0_PARASITICS): $(FLOW_RESULTS)/6_final.def
+	@mkdir -p $(B0_RESULTS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only parasitics --out $(B0_A0_SIGNOFF) > $(B0_RESULTS)/a0_signoff.log 2>&1 \
+	    || { tail -n 20 $(B0_RESULTS)/a0_signoff.log; exit 1; }
+	@test -f $@
+
+STAMP_FILES_b0 = eco/b0.tcl $(B0_SDC) $(FLOW_SETUP) flow/timing.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+    $(call flow_hooks,wire_values.tcl)
+
+# ECO, fill, final database, DEF, netlist and extracted parasitics
+$(B0_RESULTS)/6_final.odb $(B0_RESULTS)/6_final.def $(B0_RESULTS)/6_final.v $(B0_RESULTS)/6_final.spef &: \
+        $(B0_START) $(B0_PARASITICS) $(call stamp,b0)
+	@mkdir -p $(B0_RESULTS)
+	@rm -f $(B0_RESULTS)/6_final.*
+	B0_START=$(B0_START) B0_SDC=$(B0_SDC) B0_PARASITICS=$(B0_PARASITICS) FLOW_RESULTS=$(B0_RESULTS) $(PNR) -threads $(FLOW_THREADS) eco/b0.tcl \
+	    > $(B0_RESULTS)/b0.log 2>&1 || { tail -n 20 $(B0_RESULTS)/b0.log; exit 1; }
+	@for output in 6_final.odb 6_final.def 6_final.v 6_final.spef; do \
+	    test -f $(B0_RESULTS)/$$output || { echo "eco/b0.tcl left no $$output"; exit 1; }; done
+	@grep -h -e '^b0:' -e '^a0:' $(B0_RESULTS)/b0.log
+
+# GDS, merged as A0's
+$(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/6_final.def $(call stamp,gds)
+	@rm -f $@
+	$(KLAYOUT) -zz -r flow/gds.py -rd platform=$(FLOW_PLATFORM) -rd def_file=$(B0_RESULTS)/6_final.def -rd gds_file=$@ \
+	    > $(B0_RESULTS)/6_gds.log 2>&1 || { tail -n 20 $(B0_RESULTS)/6_gds.log; exit 1; }
+	@test -f $@
+
+.PHONY: b0 signoff-b0
+b0: $(B0_RESULTS)/6_final.gds
+
+# Sign-off of B0 at its own limits
+# The frozen check compares B0 with A0's final DEF, and the equivalence check with A0's final
+# netlist.
+signoff-b0: $(B0_RESULTS)/6_final.def $(B0_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v
+	$(SIGNOFF) run $(B0_SIGNOFF_CONFIG) $(B0_SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/cxl_link_b0
