@@ -7,7 +7,7 @@ B0_RESULTS ?= $(BUILD_DIR)/b0
 B0_START ?= $(FLOW_RESULTS)/6_final.odb
 B0_SDC ?= constraints/cxl_link_b0.sdc
 B0_SIGNOFF_CONFIG := signoff/cxl_link_b0.toml
-B0_SIGNOFF_FLAGS ?= -j 8
+B0_SIGNOFF_FLAGS ?= --record -j 8
 
 # A0's parasitics as sign-off extracts them
 # The router's own extraction gives a port net the same capacitance as sign-off's but spreads it
