@@ -162,3 +162,12 @@ columns read n/a. Area is standard-cell area in um2 without the macros.
      - 0
      - 10309
      - `A0 sign-off <signoff-a0.rst>`_, SIGNOFF PASS
+   * - b0
+     - B0 ECO on final-f, sign-off at B0's limits
+     - +47.8
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - 10310
+     - `first B0 ECO <b0-first.rst>`_; 5 cells touched
