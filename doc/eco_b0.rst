@@ -150,7 +150,9 @@ since both read A0's layout and constraints.
 A full sign-off run of B0 (``make signoff-b0``, without ``--record``) then
 passed 29 checks, among them bench, gate simulation, mutants, DRC, LVS and
 clocks, with 4 not applicable. It failed only ``record``, because
-``runs/signoff.csv`` has no row for ``cxl_link-b0`` yet. The make target now
-records by default, as A0's does, and the row comes with the next full run.
+``runs/signoff.csv`` had no row for ``cxl_link-b0`` yet. The make target now
+records by default, as A0's does. The recorded run that followed, ``make
+signoff-b0`` on commit e2ac529, gave SIGNOFF PASS with 29 checks passed and
+the same figures.
 
 The run record "First B0 ECO" has the trials that led to this script.
