@@ -61,23 +61,40 @@ foreach inst [$block getInsts] {
         lappend falling [list $inst {*}[center $inst]]
     }
 }
+
+# Among the falling-edge registers within 30 um of the nearest one, the SRAM buffer goes beside
+# the one whose parent driver is closest, so that the new branch stays short. Taken from the
+# nearest register alone, three buffers hung 100 um from a leaf driver and slowed that net's
+# edges to 113 ps at SS, over the next stepping's 90 ps limit on a tree that its ECO may not touch.
+set reach [expr {int(30.0 * [$block getDbUnitsPerMicron])}]
 set index 0
 foreach pin $sram_clocks {
     set box [$pin getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set nearest ""
-    set best ""
+    set candidates {}
     foreach item $falling {
-        set distance [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}]
-        if {$best eq "" || $distance < $best} {
-            set best $distance
-            set nearest [lindex $item 0]
+        lappend candidates [list [expr {abs([lindex $item 1] - $x) + abs([lindex $item 2] - $y)}] {*}$item]
+    }
+    set candidates [lsort -integer -index 0 $candidates]
+    set limit [expr {[lindex $candidates 0 0] + $reach}]
+    set nearest ""
+    set shortest ""
+    foreach candidate $candidates {
+        lassign $candidate distance register register_x register_y
+        if {$distance > $limit} {
+            break
+        }
+        set leaf_buffer [[[[$register findITerm CLK] getNet] getFirstOutput] getInst]
+        set candidate_parent [[$leaf_buffer findITerm A] getNet]
+        lassign [center [[$candidate_parent getFirstOutput] getInst]] driver_x driver_y
+        set branch [expr {abs($driver_x - $register_x) + abs($driver_y - $register_y)}]
+        if {$shortest eq "" || $branch < $shortest} {
+            set shortest $branch
+            set nearest $register
+            set parent $candidate_parent
         }
     }
-    set leaf [[[$nearest findITerm CLK] getNet] getFirstOutput]
-    set leaf_buffer [$leaf getInst]
-    set parent [[$leaf_buffer findITerm A] getNet]
     set name "sram_clock_buffer_$index"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
     set net [odb::dbNet_create $block "sram_clock_$index"]

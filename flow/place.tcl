@@ -7,12 +7,144 @@ source [file join [file dirname [info script]] scan.tcl]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# Port registers next to their pins
+# Every west and east port has its register in the rows beside its pin, packed from the core's
+# edge inward at the pin's height. Left to the placer, the registers followed their logic up to
+# 157 um into the core, and the long port wires then sat inside the chip's share of the budget.
+# They are held through global placement only, so that legalisation can still move them a site.
+proc port_registers {bterm} {
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        return {}
+    }
+    set registers {}
+    if {[$bterm getIoType] eq "INPUT"} {
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            if {[[$inst getMaster] isSequential]} {
+                if {[[$iterm getMTerm] getName] eq "D"} {
+                    lappend registers $inst
+                }
+                continue
+            }
+
+            # A register with a synchronous reset has its gate between port and D.
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                set loads {}
+                foreach load [[$output getNet] getITerms] {
+                    if {[$load isInputSignal]} {
+                        lappend loads $load
+                    }
+                }
+                if {[llength $loads] != 1} {
+                    continue
+                }
+                set flop [[lindex $loads 0] getInst]
+                if {[[$flop getMaster] isSequential] && [[[lindex $loads 0] getMTerm] getName] eq "D"} {
+                    lappend registers $flop $inst
+                }
+            }
+        }
+        return $registers
+    }
+
+    # A flop with Q drives its port through the inverter behind its scan twin's QN.
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            return [list $inst]
+        }
+        set input [$inst findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} {
+            foreach source [[$input getNet] getITerms] {
+                set flop [$source getInst]
+                if {[$source isOutputSignal] && [[$flop getMaster] isSequential]} {
+                    return [list $flop $inst]
+                }
+            }
+        }
+    }
+    return {}
+}
+
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set clearance [expr {int(ceil(1.0 * $dbu / $site_width)) * $site_width}]
+set row_reach 4
+set rows [lsort -integer -index 0 [lmap row [$block getRows] {
+    list [[$row getBBox] yMin] $row
+}]]
+set held {}
+foreach {edge pattern} {west tl_* east am_*} {
+    set wanted {}
+    foreach bterm [$block getBTerms] {
+        if {![string match $pattern [$bterm getName]]} {
+            continue
+        }
+        set box [[lindex [$bterm getBPins] 0] getBBox]
+        foreach inst [port_registers $bterm] {
+            lappend wanted [list [expr {([$box yMin] + [$box yMax]) / 2}] $inst]
+        }
+    }
+
+    # Each register goes to the least filled of the rows within reach of its pin's height.
+    set depth [lrepeat [llength $rows] $clearance]
+    set count 0
+    foreach item [lsort -integer -index 0 $wanted] {
+        lassign $item pin_y inst
+        if {[info exists is_held([$inst getName])]} {
+            continue
+        }
+        set is_held([$inst getName]) 1
+        set target 0
+        foreach row_item $rows {
+            if {[lindex $row_item 0] > $pin_y} {
+                break
+            }
+            incr target
+        }
+        set best ""
+        for {set index [expr {max(0, $target - $row_reach)}]} {$index <= min([llength $rows] - 1, $target + $row_reach)} {incr index} {
+            if {$best eq "" || [lindex $depth $index] < [lindex $depth $best]
+                    || ([lindex $depth $index] == [lindex $depth $best] && abs($index - $target) < abs($best - $target))} {
+                set best $index
+            }
+        }
+        set row [lindex $rows $best 1]
+        set row_box [$row getBBox]
+        set width [[$inst getMaster] getWidth]
+        set used [lindex $depth $best]
+        if {$edge eq "west"} {
+            set x [expr {[$row_box xMin] + $used}]
+        } else {
+            set x [expr {[$row_box xMax] - $used - $width}]
+            set x [expr {[$row_box xMin] + (($x - [$row_box xMin]) / $site_width) * $site_width}]
+        }
+        lset depth $best [expr {$used + $width}]
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x [$row_box yMin]
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+        incr count
+    }
+    puts [format "place: %d %s port registers and their gates held beside their pins, %.1f um deep at most" \
+        $count $edge [expr {[tcl::mathfunc::max {*}$depth] / double($dbu)}]]
+}
+
 # Global placement
 # The density target leaves room in the logic band for the clock tree, hold buffers and the
 # next stepping's ECO. Timing-driven placement keeps none of its trial repairs, because those made
 # while cells are still bunched leave chains of buffers behind on short nets.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 
 # Scan chains by location, then the scan_en tree
 # The chains are stitched ahead of repair so that their nets and the scan ports are repaired too.

@@ -117,7 +117,8 @@ proc report_scene_slacks {{stage ""}} {
 }
 
 # Exposure to the next stepping, whose hold uncertainty is 10 ps and data transition limit 90 ps:
-# hold endpoints under 5 ps of slack and nets between 90 and 120 ps, as shares of the cells
+# hold endpoints under 5 ps of slack and nets between 90 and 120 ps, as shares of the cells. Clock
+# pins over 90 ps are counted apart, because that stepping's ECO leaves the trees as they are.
 proc report_next_stepping_exposure {stage} {
     set block [ord::get_db_block]
     set cells 0
@@ -136,22 +137,25 @@ proc report_next_stepping_exposure {stage} {
     }
     set endpoints [lsort -unique $endpoints]
     set nets 0
+    set clock_pins 0
     foreach net [get_nets -hierarchical *] {
         set worst 0.0
+        set clock 0
         foreach pin [get_pins -quiet -of_objects $net] {
-            if {[get_property $pin is_clock]} {
-                set worst 0.0
-                break
-            }
             set slew [get_property $pin slew_max]
-            if {$slew ne "" && $slew > $worst} {
+            if {[get_property $pin is_clock]} {
+                set clock 1
+                if {$slew ne "" && $slew > 90.0} {
+                    incr clock_pins
+                }
+            } elseif {$slew ne "" && $slew > $worst} {
                 set worst $slew
             }
         }
-        if {$worst > 90.0 && $worst <= 120.0} {
+        if {!$clock && $worst > 90.0 && $worst <= 120.0} {
             incr nets
         }
     }
-    puts [format "%s: next stepping, %d hold endpoints under 5 ps (%.2f%% of %d cells), %d nets between 90 and 120 ps (%.2f%%)" \
-        $stage [llength $endpoints] [expr {100.0 * [llength $endpoints] / $cells}] $cells $nets [expr {100.0 * $nets / $cells}]]
+    puts [format "%s: next stepping, %d hold endpoints under 5 ps (%.2f%% of %d cells), %d nets between 90 and 120 ps (%.2f%%), %d clock pins over 90 ps" \
+        $stage [llength $endpoints] [expr {100.0 * [llength $endpoints] / $cells}] $cells $nets [expr {100.0 * $nets / $cells}] $clock_pins]
 }
