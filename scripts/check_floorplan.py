@@ -13,6 +13,10 @@ CHAIN_COUNT = 16
 TOP_SIGNAL_LAYER = 7
 MACRO = "fakeram_256x128"
 CHANNEL_MIN = 7.0
+PORT_REGISTER_REACH = 20.0
+
+# Inputs that the staging queue's slot accounting reads in the cycle they arrive, ahead of any register
+UNREGISTERED_INPUTS = re.compile(r"^(tl_tx_valid|tl_tx_slot_valid\[\d+\])$")
 
 # Ports by edge; every other port belongs on the north edge
 EDGE_PREFIXES = {"west": ("tl_",), "east": ("am_",)}
@@ -21,6 +25,7 @@ EDGE_LAYERS = {"west": {"M4", "M6"}, "east": {"M4", "M6"}, "north": {"M5", "M7"}
 # Cells that pass a clock or a scan signal through unchanged or inverted
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
+FLOP = re.compile(r"^(DFF|SDF)")
 
 
 def unescape(name):
@@ -274,6 +279,64 @@ def check_pins(design, report):
            "%d pins; %d problems %s" % (len(design["pins"]), len(problems), problems[:5]))
 
 
+def port_register(design, connectivity, loads, net, name):
+    """The register of a west or east port, with only buffers, or for an input a reset gate, between
+    it and the pin; returns the instance or None."""
+    if design["pins"][name]["direction"] == "OUTPUT":
+        root, _ = connectivity.trace(net, through_clock_gates=False)
+        return root if root in design["components"] and FLOP.match(connectivity.master(root)) else None
+
+    nets = [net]
+    while nets:
+        for instance, pin in loads.get(nets.pop(), []):
+            master = connectivity.master(instance)
+            if FLOP.match(master):
+                if pin == "D":
+                    return instance
+            elif BUFFER.match(master):
+                nets.append(connectivity.pin_net.get((instance, "Y")))
+            else:
+                gate_loads = loads.get(connectivity.pin_net.get((instance, "Y")), [])
+                if len(gate_loads) == 1 and FLOP.match(connectivity.master(gate_loads[0][0])) \
+                        and gate_loads[0][1] == "D":
+                    return gate_loads[0][0]
+    return None
+
+
+def check_port_registers(design, masters, report):
+    connectivity = Connectivity(design, masters)
+    port_net = {}
+    loads = {}
+    for net, terminals in design["nets"].items():
+        for instance, pin in terminals:
+            if instance == "PIN":
+                port_net[pin] = net
+            elif connectivity.driver.get(net) != (instance, pin):
+                loads.setdefault(net, []).append((instance, pin))
+
+    x0, _, x1, _ = design["die"]
+    missing = []
+    distances = []
+    for name in sorted(design["pins"]):
+        edge = next((side for side, prefixes in EDGE_PREFIXES.items() if name.startswith(prefixes)), None)
+        if edge is None or UNREGISTERED_INPUTS.match(name):
+            continue
+        register = port_register(design, connectivity, loads, port_net[name], name) if name in port_net else None
+        if register is None:
+            missing.append(name)
+            continue
+        outline = box(design["components"][register], masters[connectivity.master(register)], design["dbu"])
+        centre = (outline[0] + outline[2]) / 2
+        distance = (centre - x0 if edge == "west" else x1 - centre) / design["dbu"]
+        distances.append((distance, name, register))
+    distances.sort()
+    far = [item for item in distances if item[0] > PORT_REGISTER_REACH]
+    worst = "worst %.1f um (%s, %s)" % distances[-1] if distances else "no register found"
+    report("port registers at their pins", not missing and not far and distances,
+           "%d west and east ports, each register within %.0f um of its edge: %d beyond, %d without a register %s; %s"
+           % (len(distances) + len(missing), PORT_REGISTER_REACH, len(far), len(missing), missing[:5], worst))
+
+
 def check_macros(design, masters, report):
     master = masters[MACRO]
     pin_x = master["pins"]["clk"]["rect"][0]
@@ -423,6 +486,7 @@ def main():
         ("pins", lambda: check_pins(placed, report)),
         ("macros", lambda: check_macros(placed, masters, report)),
         ("chains", lambda: check_chains(placed, masters, os.path.join(arguments.results, "scan_chains.tsv"), report)),
+        ("port registers", lambda: check_port_registers(placed, masters, report)),
         ("layers", lambda: check_layers(placed, arguments.flow, report)),
     ]
     for name, check in checks:

@@ -39,10 +39,12 @@ def read_figures(path):
     finished = False
     with open(path) as handle:
         for line in handle:
-            match = re.match(r"FIGURE (\S+) (-?[0-9.]+)\s*$", line)
+            match = re.match(r"FIGURE (\S+) (-?[0-9]+(?:\.[0-9]+)?)\s*$", line)
             if match:
+                if match.group(1) in figures:
+                    raise ValueError("figure given twice: %s" % line.strip())
                 figures[match.group(1)] = float(match.group(2))
-            elif line.startswith("FIGURE"):
+            elif "FIGURE" in line:
                 raise ValueError("unreadable line: %s" % line.strip())
             elif line.startswith("measure_targets: done"):
                 finished = True
@@ -92,6 +94,9 @@ def main():
             misses.append("%s was not measured" % name)
             continue
         value = figures[name]
+        if name.endswith("_pct") and value < 0:
+            misses.append("%s is negative" % name)
+            continue
         if test == "max":
             passed, bound = value <= limit, "at most %g" % limit
         elif test == "below":
