@@ -32,6 +32,7 @@ $(STAMPS)/%.sha: FORCE
 include tools/tools.mk
 include flow/flow.mk
 include eco/eco.mk
+include flow/views.mk
 include formal/model.mk
 include scripts/checks.mk
 

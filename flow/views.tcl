@@ -1,14 +1,16 @@
-# Hand-off views of the routed block
+# Hand-off views of one revision's routed block
 #
 # VIEW_KIND abstract writes the abstract LEF and the pin order, sdc the constraints of the mode in
 # VIEW_MODE as plain SDC, and liberty the timing model of the corner in VIEW_CORNER. Each corner
 # gets a session of its own, because with both corners loaded the fast model takes the slow
-# corner's clock-to-output times and hides hold misses at the next level.
+# corner's clock-to-output times and hides hold misses at the next level. VIEW_EXTRA_SDC names
+# files read after either mode's own constraints, such as B0's.
 
 set platform $::env(FLOW_PLATFORM)
 set results $::env(FLOW_RESULTS)
 set views $::env(VIEWS_DIR)
 set kind $::env(VIEW_KIND)
+set extra_sdc [expr {[info exists ::env(VIEW_EXTRA_SDC)] ? $::env(VIEW_EXTRA_SDC) : ""}]
 set corner [expr {[info exists ::env(VIEW_CORNER)] ? $::env(VIEW_CORNER) : "ss"}]
 set_thread_count $::env(FLOW_THREADS)
 suppress_message STA 1212
@@ -75,18 +77,23 @@ if {$kind eq "abstract"} {
     set mode $::env(VIEW_MODE)
     set ::clock_tree_built 1
     read_sdc [dict get [list func $::env(FLOW_SDC) shift $::env(FLOW_SHIFT_SDC)] $mode]
+    foreach file $extra_sdc {
+        read_sdc $file
+    }
     write_sdc -no_timestamp $views/cxl_link_$mode.sdc
 } else {
     # The model is written from the functional constraints without the port drive and load, which
     # the next level sets itself, or every arc would carry the driving cell's delay.
     read_spef $results/6_final.spef
-    set source [open $::env(FLOW_SDC)]
-    set text [read $source]
-    close $source
     set filtered [open $views/cxl_link_model.sdc w]
-    foreach line [split $text "\n"] {
-        if {![regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
-            puts $filtered $line
+    foreach file [concat $::env(FLOW_SDC) $extra_sdc] {
+        set source [open $file]
+        set text [read $source]
+        close $source
+        foreach line [split $text "\n"] {
+            if {![regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
+                puts $filtered $line
+            }
         }
     }
     close $filtered
