@@ -570,7 +570,7 @@ narrower than the band, but never below 7 um, which still carries the pin
 escapes of two macros on M4. The die is 177.66 by 266.49 um, with 0.54 um
 between core and die on every side, and the utilization at the floorplan is
 52.0% (8,560 um2 over 16,448 um2 of rows). Placement, the clock tree and timing
-repair bring the cells to 10,309 um2, or 62.7% of the same rows.
+repair bring the cells to 10,541 um2, or 64.1% of the same rows.
 
 Macros
 ~~~~~~
@@ -595,17 +595,19 @@ West and east pins lie within the logic band's height on M4 and M6, in slot
 and bit order, transmit in the upper half and receive in the lower. The north
 pins (``axi_*``, clocks, resets and scan) lie above the central gap on M5 and
 M7 at a pitch of 0.144 um, with ``clk`` at the centre on M7. Every west and
-east port has its own register, with only buffers between pin and register.
-The placer does not hold these registers at the pins. It puts each one where
-the logic behind it pulls, and the port budgets cover the wire. On the layout
-final-f the west output registers lie within 38 um of the west edge (median
-5 um), but the east input registers lie 40 to 158 um from the east edge
-(median 121 um), the west input registers up to 128 um from the west edge and
-the east output registers up to 125 um from the east edge. Sign-off's port
-audit passes with these distances. The plan had every such register next to
-its pin, so this is a difference from the plan, and it is listed in the README
-among the open items. The north port registers sit at the logic band's north
-edge, about 90 um from their pins, which the north budgets allow.
+east port has its own register, with only buffers between pin and register,
+or on an input with a synchronous reset one gate as well. The exceptions are
+``tl_tx_valid`` and ``tl_tx_slot_valid``, which the staging queue's slot
+accounting reads in the cycle they arrive, inside their 355 ps budget.
+
+Placement holds each port register in the rows beside its pin's height
+through global placement, packed from the core edge inward about 10.5 um
+deep, and legalisation may then move it a little. On the layout of A0 every
+port register lies within 18 um of its edge (median 5 um). Left to itself,
+the placer had pulled the east input registers up to 157 um into the core,
+where the wire from the pin used the chip's share of the port budget. The
+north port registers sit at the logic band's north edge, about 90 um from
+their pins, which the north budgets allow.
 
 Clock tree
 ~~~~~~~~~~
@@ -613,7 +615,10 @@ Clock tree
 ``clk`` enters at the north centre, runs down the central gap and feeds a tree
 over the logic band. The macros' clock pins and the falling-edge input
 registers are on the register tree, on leaf buffers of their own beside the
-input registers, and not on a separate macro tree. The ``reg_clk`` tree is
+input registers, and not on a separate macro tree. Of the falling-edge
+registers within 30 um of the one nearest an SRAM, its buffer goes beside the
+one whose parent driver is closest. That keeps the new branch short enough for
+B0's 90 ps transition limit on a tree that B0 may not change. The ``reg_clk`` tree is
 built to the mean insertion delay of ``clk`` at its registers. The tree's skew
 bound is 40 ps, and the port registers of each edge are held to 30 ps.
 

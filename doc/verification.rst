@@ -412,6 +412,73 @@ for an empty slot inside a run caught first. The run before the new rules
 caught 29 and 20, and its one survivor, a reset value bit of the transmit
 data-credit count, is not in the new draw.
 
+Checks beside sign-off
+----------------------
+
+The project's own checks of the layout (``make checks`` and the floorplan
+check in CI) were each run on a bad copy of their input, made from the
+routed layout final-f, and on the unchanged copy, which passed. The table
+gives the fault and the first line that the check printed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - check
+     - bad input
+     - first failure
+   * - scan shift
+     - netlist with the scan input of ``u_link_credit.counter[1].value[26]``
+       moved one flop on, so chain 3 skips a flop
+     - ``scan: chain 3 cycle 744: scan_out is 1, expected 0``
+   * - scan shift
+     - chain file with a rising-edge and a falling-edge flop of chain 0
+       swapped
+     - ``scan: chain 0 cycle 560: scan_out is x, expected 0``
+   * - unknown outputs after reset
+     - netlist with the ``tl_link_up`` register fed from its own output
+     - ``reset_x: tl_link_up is unknown in cycle 4 (both resets)``
+   * - targets
+     - routed DEF with every third logic cell (22,583) changed to SLVT
+     - ``MISS slvt_pct: 33.33, at most 25``
+   * - targets
+     - figures with the hold buffers' share at 10.5%
+     - ``MISS hold_buffer_area_pct: 10.5, at most 10``
+   * - targets
+     - figures with an unreadable value, a repeated figure, a negative share,
+       a missing figure, or no end line
+     - ``unreadable line: FIGURE slvt_pct 0,00``, ``figure given twice``,
+       ``hold_buffer_area_pct is negative``, ``port_skew_north_ff_ps was not
+       measured``, ``the measurement did not finish``
+   * - floorplan, utilization
+     - floorplan DEF with its 35 highest rows removed
+     - ``utilization at the floorplan FAIL 57.9%``
+   * - floorplan, keep-outs
+     - placed DEF with one cell moved into a pin channel
+     - ``no cell in a keep-out FAIL ... 1 offenders ['_08869_']``
+   * - floorplan, pins
+     - placed DEF with ``tl_tx_valid`` on the east edge
+     - ``pin sides and layers FAIL ... ['tl_tx_valid on the east edge']``
+   * - floorplan, macros
+     - placed DEF with one macro turned from FN to N
+     - ``macro orientation FAIL ... pin edge faces no channel``
+   * - floorplan, chains
+     - chain file with two flops of chain 3 swapped
+     - ``scan chains FAIL ... follows u_link_credit.counter[1].value[27]``
+   * - floorplan, layers
+     - copy of the flow with signal routing up to M8
+     - ``signal layers M1 to M7 FAIL ... ['route.tcl signal routes up to M8']``
+   * - floorplan, port registers
+     - the placed DEF of final-f itself
+     - ``port registers at their pins FAIL ... 1374 beyond``
+   * - latency
+     - see above
+     - see above
+
+The targets check took the last of two copies of a figure and passed a
+negative share until it was changed to refuse both. These runs also showed
+limits that remain, listed under known misses below.
+
 Known misses
 ------------
 
@@ -457,3 +524,16 @@ No mutant of the last draw survived. Other limits of the bench:
   with seed 3 it passed by chance, because the shifted data happened to leave
   the register reset's own flops asserted.
 - The random run uses two seeds, 3 and 4, in one run.
+- The scan shift simulation takes only the length of each chain and the
+  clock edge of each flop from the chain file, so two flops of one edge
+  swapped in that file still pass it. The order in the file is held only by
+  the floorplan check, against the placed DEF.
+- The floorplan check reads the signal layers from the flow's
+  ``set_routing_layers`` lines, so a layer bound given to the router's own
+  commands is not seen.
+- The four-state check after reset finds unknown outputs only. A register
+  whose reset term was removed, but whose other inputs are themselves reset,
+  passes it even where its behaviour changes.
+- The targets measurement reads the routed database. Run on the routed DEF of
+  the same layout, it gives clock insertion 3 to 4 ps higher and counts more
+  nets over B0's transition limit, so only the database's figures are used.

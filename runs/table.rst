@@ -171,3 +171,21 @@ columns read n/a. Area is standard-cell area in um2 without the macros.
      - 0
      - 10310
      - `first B0 ECO <b0-first.rst>`_; 5 cells touched
+   * - final-g
+     - sign-off slack and transitions, A0 and B0
+     - +56.6
+     - 0
+     - +6.9
+     - 0
+     - 0
+     - 10503
+     - `port registers beside their pins <port-registers.rst>`_; registers on the port net held
+   * - final-h
+     - sign-off slack and transitions, A0 and B0
+     - +31.9
+     - 0
+     - +7.4
+     - 0
+     - 0
+     - 10544
+     - `port registers beside their pins <port-registers.rst>`_; reset gates held too; B0 failed transitions on the SRAM clock branch
