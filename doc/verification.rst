@@ -427,14 +427,20 @@ gives the fault and the first line that the check printed.
    * - check
      - bad input
      - first failure
-   * - scan shift
+   * - scan shift, simulation
      - netlist with the scan input of ``u_link_credit.counter[1].value[26]``
        moved one flop on, so chain 3 skips a flop
      - ``scan: chain 3 cycle 744: scan_out is 1, expected 0``
-   * - scan shift
+   * - scan shift, simulation
      - chain file with a rising-edge and a falling-edge flop of chain 0
        swapped
      - ``scan: chain 0 cycle 560: scan_out is x, expected 0``
+   * - scan shift, chain order
+     - chain file with two rising-edge flops of chain 3 swapped, which the
+       simulation alone passed
+     - ``scan_shift: 3 differences between the chain file and the netlist,
+       the first: chain 3 position 1: u_link_credit.counter[1].value[26]$_DFF_P_
+       shifts from u_link_credit.counter[1].value[27]$_DFF_P_ ...``
    * - unknown outputs after reset
      - netlist with the ``tl_link_up`` register fed from its own output
      - ``reset_x: tl_link_up is unknown in cycle 4 (both resets)``
@@ -475,9 +481,14 @@ gives the fault and the first line that the check printed.
      - see above
      - see above
 
-The targets check took the last of two copies of a figure and passed a
-negative share until it was changed to refuse both. These runs also showed
-limits that remain, listed under known misses below.
+The scan simulation reads only each chain's length and its flops' clock
+edges from the chain file, so it passed a file with two flops of one edge
+swapped. The script that writes its bench now also traces every flop's scan
+input in the netlist back through buffers and inverters and compares the
+order with the file, which the two netlist and chain faults above now fail
+before any simulation. The targets check took the last of two copies of a
+figure and passed a negative share until it was changed to refuse both. These
+runs also showed limits that remain, listed under known misses below.
 
 Known misses
 ------------
@@ -524,10 +535,6 @@ No mutant of the last draw survived. Other limits of the bench:
   with seed 3 it passed by chance, because the shifted data happened to leave
   the register reset's own flops asserted.
 - The random run uses two seeds, 3 and 4, in one run.
-- The scan shift simulation takes only the length of each chain and the
-  clock edge of each flop from the chain file, so two flops of one edge
-  swapped in that file still pass it. The order in the file is held only by
-  the floorplan check, against the placed DEF.
 - The floorplan check reads the signal layers from the flow's
   ``set_routing_layers`` lines, so a layer bound given to the router's own
   commands is not seen.

@@ -16,6 +16,9 @@ FALL_NS = 10
 
 FLAVOURS = re.compile(r"_ASAP7_75t_(L|SL)\b")
 SCAN_FLOP = re.compile(r"^\s*SDF[HL]x\w+_ASAP7_75t_\w+\s", re.M)
+INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
+CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+OUTPUT_PINS = ("Y", "Q", "QN")
 
 
 class ChainError(Exception):
@@ -40,8 +43,49 @@ def read_chains(path):
             raise ChainError("chain %d: positions are not 0 to %d" % (chain, len(members) - 1))
     if sorted(chains) != list(range(len(chains))):
         raise ChainError("chains %s are not numbered from 0" % sorted(chains))
-    return [[edge for _, _, edge in chains[chain]] for chain in sorted(chains)], \
+    return [[(name, edge) for _, name, edge in chains[chain]] for chain in sorted(chains)], \
         sum(len(members) for members in chains.values())
+
+
+def check_order(netlist, chains):
+    """Traces each flop's scan input back through buffers and inverters, and each scan output too, and
+    compares the flop or port found with the chain file's order."""
+    driver = {}
+    inputs = {}
+    cells = {}
+    for cell, name, body in INSTANCE.findall(netlist):
+        name = name.lstrip("\\")
+        cells[name] = cell
+        for pin, net in CONNECTION.findall(body):
+            if pin in OUTPUT_PINS:
+                driver[net] = (name, pin)
+            else:
+                inputs[(name, pin)] = net
+
+    def source(net):
+        for _ in range(64):
+            if net not in driver:
+                return net
+            name, pin = driver[net]
+            if pin != "Y" or not re.match(r"^(BUF|HB|INV)", cells[name]):
+                return name
+            net = inputs.get((name, "A"))
+        return "a loop at " + net
+
+    problems = []
+    for chain, members in enumerate(chains):
+        previous = "scan_in[%d]" % chain
+        for position, (name, _) in enumerate(members):
+            if (name, "SI") not in inputs:
+                problems.append("chain %d position %d: %s is not a scan flop of the netlist" % (chain, position, name))
+            elif source(inputs[(name, "SI")]) != previous:
+                problems.append("chain %d position %d: %s shifts from %s, not from %s"
+                                % (chain, position, name, source(inputs[(name, "SI")]), previous))
+            previous = name
+        if source("scan_out[%d]" % chain) != previous:
+            problems.append("chain %d: scan_out[%d] comes from %s, not from %s"
+                            % (chain, chain, source("scan_out[%d]" % chain), previous))
+    return problems
 
 
 def next_edge(time, edge):
@@ -301,6 +345,12 @@ def main():
     if not widths["scan_in"] == widths["scan_out"] == len(chains):
         sys.exit("scan_shift: %d chains for %d scan inputs and %d scan outputs"
                  % (len(chains), widths["scan_in"], widths["scan_out"]))
+
+    problems = check_order(netlist, chains)
+    if problems:
+        sys.exit("scan_shift: %d differences between the chain file and the netlist, the first: %s"
+                 % (len(problems), "; ".join(problems[:3])))
+    chains = [[edge for _, edge in members] for members in chains]
 
     write_netlist(netlist, os.path.join(args.out, "netlist.v"))
 
