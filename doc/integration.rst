@@ -82,7 +82,10 @@ every 40 um along its length, VSS points 20 um off the VDD points, and these
 feed points are given to sign-off. The chip grid must feed the block at these
 points or more densely. The block's 2% limit on static drop covers its own
 grid from these points to the cells. The chip's own drop to the feed points
-adds to it, and must be budgeted at the chip level.
+adds to it, and must be budgeted at the chip level. On A0 the block's own drop
+reaches 1.92% on VSS at the east edge and 1.78% on VDD at the west edge, where
+the port registers stand in columns beyond the outermost strap of that rail,
+so the chip should not feed those edges more sparsely than stated.
 
 Signals route on M1 to M7 inside the block. M8 and M9 above the block carry
 only its supply straps.

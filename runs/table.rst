@@ -189,3 +189,21 @@ columns read n/a. Area is standard-cell area in um2 without the macros.
      - 0
      - 10544
      - `port registers beside their pins <port-registers.rst>`_; reset gates held too; B0 failed transitions on the SRAM clock branch
+   * - final-i
+     - sign-off (A0), clean rebuild
+     - +54.8
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10541
+     - `port registers beside their pins <port-registers.rst>`_, `clean rebuilds <rebuild.rst>`_; SIGNOFF PASS
+   * - b0-i
+     - B0 ECO on final-i, sign-off at B0's limits, clean rebuild
+     - +52.6
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 10542
+     - `clean rebuilds <rebuild.rst>`_; SIGNOFF PASS, 30 cells touched

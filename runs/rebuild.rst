@@ -1,0 +1,76 @@
+Clean rebuilds of A0 and B0
+===========================
+
+Both revisions must pass sign-off from one clean rebuild. Each run below
+started from a fresh clone with an empty ``build/`` and ran ``make signoff``,
+which builds A0 from the RTL to GDS, signs it off with ``--record``, runs the
+project's own checks, builds B0 on A0's routed database and signs B0 off at
+its own limits. Nothing was carried over from earlier builds.
+
+Layout final-f, commit ec959b7
+------------------------------
+
+The first rebuild took the layout of the recorded A0 and B0 sign-offs, with
+the locked limits that add the outline as a goal. It reproduced final-f to the
+last figure (setup +47.8 ps, hold +3.4 ps, 67,750 cells, 162.2 mW) and passed
+in 86 minutes, beside other runs:
+
+.. code-block:: text
+
+   SIGNOFF PASS cxl_link: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   SCAN SHIFT PASS: 16 chains, 12970 bits checked, 11 checks after leaving shift
+   RESET X PASS
+   targets: all met
+   latency: within the table and the cap
+   SIGNOFF PASS cxl_link-b0: 28 passed; not applicable: lock, antenna, rebuilt, levels, faults, record
+
+Its clone had no copy of the locked limits beside it, so the lock check was
+not applicable there. The files it would have compared are the ones committed.
+
+Layout final-i, commit 2e5bce9
+------------------------------
+
+The second rebuild took the placement that holds the port registers beside
+their pins and the clock tree step that keeps the SRAM clock branches short
+(run record "Port registers beside their pins"). It reproduced final-i as the
+flow had built it earlier in the checkout, and the lock check ran:
+
+.. code-block:: text
+
+   SIGNOFF PASS cxl_link: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SCAN SHIFT PASS: 16 chains, 12970 bits checked, 11 checks after leaving shift
+   RESET X PASS
+   targets: all met
+   latency: within the table and the cap
+   SIGNOFF PASS cxl_link-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The run took 81 minutes, beside other runs.
+
+============================== ============== ==============
+figure                         final-f        final-i
+============================== ============== ==============
+setup slack, SS                +47.8 ps       +54.8 ps
+hold slack, FF                 +3.4 ps        +7.3 ps
+power, workload                162.2 mW       164.0 mW
+drop VDD / VSS                 1.59 / 1.55%   1.78 / 1.92%
+standard cells                 67,750         69,964
+hold buffers' share of area    3.87%          4.99%
+SLVT cells                     0              472 (0.67%)
+port-register skew, SS         15.5 / 24.8 /  18.2 / 7.1 /
+(west / east / north)          13.2 ps        18.8 ps
+B0 cells touched               5              30
+B0 setup / hold (FF)           +47.8 / +3.4   +52.6 / +3.2
+============================== ============== ==============
+
+The drop on VSS rose by 0.37 points and now leaves 0.08 points to the limit.
+The worst VSS node lies at the east edge (x = 177 um), where the port
+registers and output buffers now stand in columns 13.5 um beyond the last VSS
+strap on M9, and the worst VDD node at the west edge, 11.5 um before the first
+VDD strap. Before, the same cells were spread over the logic band. The next
+change to the power grid should bring a strap of each rail within a few
+microns of both edges.
+
+After this rebuild the scan shift check gained its trace of the chain order
+(commit 56e92b8). ``make checks`` at that commit, on the same build, passed
+again without rebuilding any stage, and ``make views`` there wrote the
+hand-off of both revisions.
