@@ -44,7 +44,23 @@ flow had built it earlier in the checkout, and the lock check ran:
    latency: within the table and the cap
    SIGNOFF PASS cxl_link-b0: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The run took 81 minutes, beside other runs.
+The run took 81 minutes, beside other runs. The worst paths of the
+functional mode, from sign-off's reports (slack in ns):
+
+.. code-block:: text
+
+   A0 setup/func/SS  u_retry_buffer.slice_data[433]$_DFF_N_ -> g_bank[0].g_slice[3].u_ram.u_macro   0.0548
+   A0 hold/func/FF   tx_in_slot[350]$_DFF_P_ -> tx_in_slot[353]$_DFF_P_                              0.0073
+   B0 setup/func/SS  u_tx_egress.am_tx_data[8]$_DFF_P_ -> u_retry_buffer.slice_data[8]$_DFF_N_     0.0526
+   B0 hold/func/FF   u_retry_buffer.slice_data[113]$_DFF_N_ -> u_retry_buffer.slice_data[73]$_DFF_N_ 0.0032
+   VDD  Percentage drop  : 1.78 %
+   VSS  Percentage drop  : 1.92 %
+
+A0's worst setup path ends at an SRAM's write data pin half a cycle after its
+falling-edge register, so that figure rests on the SRAM's typical-only view and
+is an estimate. Both hold paths end at the scan input of the next flop on a
+chain (positions 108 to 109 of chain 2, and 103 to 104 of chain 0), which the
+functional mode times as well.
 
 ============================== ============== ==============
 figure                         final-f        final-i
