@@ -82,9 +82,10 @@ The drop on VSS rose by 0.37 points and now leaves 0.08 points to the limit.
 The worst VSS node lies at the east edge (x = 177 um), where the port
 registers and output buffers now stand in columns 13.5 um beyond the last VSS
 strap on M9, and the worst VDD node at the west edge, 11.5 um before the first
-VDD strap. Before, the same cells were spread over the logic band. The next
-change to the power grid should bring a strap of each rail within a few
-microns of both edges.
+VDD strap. Before, the same cells were spread over the logic band. A trial with
+straps nearer both edges lowered the drop to 1.70% and 1.61% but moved the
+placement and missed hold on one path, and was not taken (run record "M9
+straps nearer the edges").
 
 After this rebuild the scan shift check gained its trace of the chain order
 (commit 56e92b8). ``make checks`` at that commit, on the same build, passed

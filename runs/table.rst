@@ -207,3 +207,12 @@ columns read n/a. Area is standard-cell area in um2 without the macros.
      - 0
      - 10542
      - `clean rebuilds <rebuild.rst>`_; SIGNOFF PASS, 30 cells touched
+   * - grid-14.88
+     - final (trial), sign-off power, ir and slack
+     - +50.1
+     - 0
+     - -0.04
+     - 0
+     - 0
+     - 10630
+     - `M9 straps nearer the edges <grid-edges.rst>`_; drop 1.70% VDD, 1.61% VSS; not taken
