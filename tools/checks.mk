@@ -3,7 +3,7 @@
 # Gate-level runs in four states from unknown, without the models' timing
 GATE_SIM = $(SIM) sim --threads $(TOOL_THREADS) -nospecify
 
-.PHONY: check-scan check-reset check-targets
+.PHONY: check-scan check-reset check-targets measure-targets
 
 check-scan: $(CHECKS_DIR)/scan/bench.sv
 	$(GATE_SIM) --top scan_shift_bench $(GATE_MODELS) $(<D)/netlist.v $< > $(<D)/sim.log 2>&1 \
@@ -18,10 +18,13 @@ check-reset: $(CHECKS_DIR)/reset/bench.sv
 	@grep '^RESET X PASS' $(<D)/sim.log
 
 # The measurement reads the database and the functional and shift constraints that flow/flow.mk exports.
-check-targets: $(CHECK_LAYOUT) $(FLOW_RESULTS)/2_floorplan.def
+# check-targets judges A0's figures, and check-b0 reads B0's from a run with CHECK_LAYOUT set to B0's database.
+measure-targets: $(CHECK_LAYOUT)
 	@mkdir -p $(CHECKS_DIR)/targets
 	TARGETS_LAYOUT=$(CHECK_LAYOUT) TARGETS_OUT=$(CHECKS_DIR)/targets \
 	    $(PNR) -threads $(TOOL_THREADS) scripts/measure_targets.tcl > $(CHECKS_DIR)/targets/measure.log 2>&1 \
 	    || { tail -n 20 $(CHECKS_DIR)/targets/measure.log; exit 1; }
+
+check-targets: measure-targets $(FLOW_RESULTS)/2_floorplan.def
 	$(PYTHON) scripts/check_targets.py --figures $(CHECKS_DIR)/targets/measure.log --platform $(FLOW_PLATFORM) \
 	    --results $(FLOW_RESULTS)
