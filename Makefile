@@ -66,7 +66,7 @@ $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb flow/netlist.tcl
 	FLOW_STAGE=3_place $(PNR) -threads $(FLOW_THREADS) flow/netlist.tcl > $(FLOW_RESULTS)/3_place_netlist.log 2>&1 \
 	    || { tail -n 20 $(FLOW_RESULTS)/3_place_netlist.log; exit 1; }
 
-# Full sign-off of the routed block, the project's own checks, then the B0 ECO and its sign-off
+# Full sign-off of the routed block, the project's own checks, then the B0 ECO, its sign-off and its own checks
 # Each runs even when an earlier one fails, and any failure fails the target. The runs' figures go
 # to runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record -j 8
@@ -76,6 +76,7 @@ signoff: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(SYNTH_NETLIST
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/cxl_link || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory signoff-b0 || status=1; \
+	$(MAKE) --no-print-directory checks-b0 || status=1; \
 	exit $$status
 
 # Equivalence of the placed netlist, with the scan chains stitched, against the RTL

@@ -36,4 +36,30 @@ checks:
 	echo "failed checks:$${failed:- none}"; \
 	test -z "$$failed"
 
+# B0 against A0 and the ECO's limits
+# The measurement reads A0's constraints. B0's own file changes only the hold uncertainty and the
+# transition limit, and the port-register skew does not depend on either.
+B0_CHECKS_DIR := $(BUILD_DIR)/checks/b0
+
+.PHONY: check-b0
+check-b0: $(FLOW_RESULTS)/6_final.def $(B0_RESULTS)/6_final.def
+	$(MAKE) --no-print-directory measure-targets CHECK_LAYOUT=$(B0_RESULTS)/6_final.odb CHECKS_DIR=$(B0_CHECKS_DIR)
+	$(PYTHON) scripts/check_b0.py --a0 $(FLOW_RESULTS)/6_final.def --b0 $(B0_RESULTS)/6_final.def \
+	    --figures $(B0_CHECKS_DIR)/targets/measure.log --platform $(FLOW_PLATFORM)
+
+# B0's scan shift, reset check and comparison, each run even when an earlier one fails
+# The ECO leaves the scan flops and their order alone, so B0's netlist is shifted along A0's chain file.
+B0_CHECKS := check-scan check-reset check-b0
+
+.PHONY: checks-b0
+checks-b0:
+	@failed=; \
+	for check in $(B0_CHECKS); do \
+	    echo "=== $$check (B0)"; \
+	    $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(B0_RESULTS)/6_final.v CHECKS_DIR=$(B0_CHECKS_DIR) \
+	        || failed="$$failed $$check"; \
+	done; \
+	echo "failed B0 checks:$${failed:- none}"; \
+	test -z "$$failed"
+
 include tools/checks.mk
