@@ -14,7 +14,11 @@ as they are and make still rebuilds A0 first. The clock tree, macros, pins,
 outline and function are frozen, and at most 3% of A0's standard cells may be
 added, resized or moved. We count against the standard cells of A0's final
 database, without macros, taps and fillers (69,964 cells, so the bar is
-2,098).
+2,098). The check of B0 (``make check-b0``) reads both final DEFs and matches
+cells by instance name. A cell counts once, as added, as removed, as resized
+when its master differs (a threshold-voltage swap included), or as moved when
+its place or orientation differs. Decap cells are left out as well, and
+neither layout has any.
 
 How it is made
 --------------
@@ -68,7 +72,11 @@ What was run
 In one clean rebuild, ``make signoff`` built A0 and then B0 from a fresh clone
 and gave SIGNOFF PASS for both, B0 at its own limits (the run record "Clean
 rebuilds of A0 and B0"). A0 at B0's limits was judged by a partial run
-(slack and electrical). The target measurement and the latency check read A0's
-layout and constraints and were not run on B0. The earlier B0 on final-f
+(slack and electrical). Run later on the build of that rebuild, without
+rebuilding any stage, ``make checks-b0`` passed B0's scan shift, its reset
+check and its comparison with A0 (30 cells touched, SLVT on
+0.67% of cells, hold buffers on 4.99% of cell area, no macro moved or turned,
+and at most 18.8 ps of port-register skew at SS). The latency check reads A0's
+sign-off run and was not run on B0. The earlier B0 on final-f
 touched five cells, and the run record "First B0 ECO" has the trials that led
 to the script.

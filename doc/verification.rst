@@ -415,10 +415,11 @@ data-credit count, is not in the new draw.
 Checks beside sign-off
 ----------------------
 
-The project's own checks of the layout (``make checks`` and the floorplan
-check in CI) were each run on a bad copy of their input, made from the
-routed layout final-f, and on the unchanged copy, which passed. The table
-gives the fault and the first line that the check printed.
+The project's own checks of the layout (``make checks``, ``make checks-b0``
+and the floorplan check in CI) were each run on a bad copy of their input,
+made from the routed layout final-f unless the row names B0, and on the
+unchanged copy, which passed. The table gives the fault and the first line
+that the check printed.
 
 .. list-table::
    :header-rows: 1
@@ -480,6 +481,46 @@ gives the fault and the first line that the check printed.
    * - latency
      - see above
      - see above
+   * - B0, touched cells
+     - B0's DEF with every 25th standard cell (2,799) moved one site east
+     - ``MISS touched_pct: 4.04, at most 3``
+   * - B0, SLVT
+     - A0's and B0's DEFs with every inverter and buffer changed to SLVT
+       (30,191 and 30,211 cells), so that no further cell counts as touched
+     - ``MISS slvt_pct: 43.84, at most 25``
+   * - B0, hold buffers
+     - A0's and B0's DEFs with every hold buffer changed to ``BUFx10``
+     - ``MISS hold_buffer_area_pct: 11.23, at most 10``
+   * - B0, macros
+     - B0's DEF with slice 1 of bank 0 moved 1 um east
+     - ``MISS macros_changed: 1`` and ``... moved from (91830, 181944) to
+       (92830, 181944)``
+   * - B0, macros
+     - B0's DEF with slice 2 of bank 0 turned from FN to N
+     - ``MISS macros_changed: 1`` and ``... turned from FN to N``
+   * - B0, port-register skew
+     - B0's figures with the west edge's skew at SS set to 31 ps
+     - ``MISS port_skew_west_ss_ps: 31, at most 30``
+   * - B0, inputs
+     - A0's figures in place of B0's, B0's DEF cut off in its components or
+       with one component removed, figures without their end line, or
+       without ``port_skew_north_ff_ps``
+     - ``MISS measured_layout: the measurement counted 69964 standard cells,
+       B0's DEF has 69984``, ``no END COMPONENTS``, ``281611 components read,
+       281612 declared``, ``the measurement did not finish``,
+       ``port_skew_north_ff_ps was not measured``
+   * - B0, scan shift
+     - B0's netlist with the scan input of
+       ``u_link_credit.counter[1].value[26]`` taken from ``value[25]``
+     - ``scan_shift: 1 differences between the chain file and the netlist,
+       the first: chain 3 position 713: ...``
+   * - B0, unknown outputs after reset
+     - B0's netlist with the ``tl_link_up`` register fed from its own output
+     - ``reset_x: tl_link_up is unknown in cycle 4 (both resets)``
+   * - B0, all three
+     - ``make checks-b0`` with ``B0_RESULTS`` naming a copy of B0 whose DEF
+       has the turned macro
+     - ``failed B0 checks: check-b0``, and make exits with status 2
 
 The scan simulation reads only each chain's length and its flops' clock
 edges from the chain file, so it passed a file with two flops of one edge
@@ -489,6 +530,48 @@ order with the file, which the two netlist and chain faults above now fail
 before any simulation. The targets check took the last of two copies of a
 figure and passed a negative share until it was changed to refuse both. These
 runs also showed limits that remain, listed under known misses below.
+
+The B0 rows were made from the build of the clean rebuild of final-i, on
+which ``make checks-b0`` passed unchanged. The bad copies were written
+outside the checkout, to the folder that ``bad/`` stands for below, and each
+DEF was changed only in its components. The SLVT and hold-buffer faults were
+put into both revisions alike, so that they do not also fail the touched
+count. The commands were:
+
+.. code-block:: sh
+
+   # 2,799 cells moved one site east
+   perl -pe 'if (/^COMPONENTS/../^END COMPONENTS/) { if (/^\s+- \S+ (?!FILLER|TAPCELL|DECAP|fakeram)\S+ .*PLACED \( -?\d+/
+       && ++$n % 25 == 0) { s/PLACED \( (-?\d+)/"PLACED ( " . ($1 + 54)/e } }' build/b0/6_final.def > bad/b0_moved_cells.def
+
+   # inverters and buffers to SLVT, hold buffers to BUFx10, in A0 (build/flow) and B0 alike
+   perl -pe 'if (/^COMPONENTS/../^END COMPONENTS/) { s/^(\s+- \S+ (?:INV|BUF)\S*_ASAP7_75t_)[LR] /${1}SL / }' \
+       build/b0/6_final.def > bad/b0_slvt.def
+   perl -pe 'if (/^COMPONENTS/../^END COMPONENTS/) { s/^(\s+- hold\d+ )\S+ /${1}BUFx10_ASAP7_75t_R / }' \
+       build/b0/6_final.def > bad/b0_hold_buffers.def
+
+   # one macro moved, one turned
+   perl -pe 'if (!$done && /^\s+- u_retry_buffer\.g_bank\\\[0\\\]\.g_slice\\\[1\\\]\.u_ram\.u_macro fakeram/) {
+       s/FIXED \( (\d+)/"FIXED ( " . ($1 + 1000)/e; $done = 1 }' build/b0/6_final.def > bad/b0_macro_moved.def
+   perl -pe 'if (!$done && /^\s+- u_retry_buffer\.g_bank\\\[0\\\]\.g_slice\\\[2\\\]\.u_ram\.u_macro fakeram/) {
+       s/\) FN ;/) N ;/; $done = 1 }' build/b0/6_final.def > bad/b0_macro_turned.def
+
+   # skew figure
+   sed 's/^FIGURE port_skew_west_ss_ps .*/FIGURE port_skew_west_ss_ps 31.0/' \
+       build/checks/b0/targets/measure.log > bad/measure_west_skew.log
+
+   # each pair of layouts and figures, for example
+   python3 scripts/check_b0.py --a0 bad/a0_slvt.def --b0 bad/b0_slvt.def \
+       --figures build/checks/b0/targets/measure.log --platform $FLOW_HOME/platforms/asap7
+
+   # netlist faults (line numbers of B0's netlist of final-i)
+   sed '177163s/\.SI(_00701_)/.SI(_00732_)/' build/b0/6_final.v > bad/b0_scan_skip.v
+   make check-scan CHECK_NETLIST=bad/b0_scan_skip.v CHECKS_DIR=bad/scan_skip
+   sed '177830s/\.D(net88546),/.D(_04921_),/' build/b0/6_final.v > bad/b0_link_up_loop.v
+   make check-reset CHECK_NETLIST=bad/b0_link_up_loop.v CHECKS_DIR=bad/link_up_loop
+
+   # the whole target, on a copy of B0 with the turned macro (the other files linked to B0's)
+   make checks-b0 B0_RESULTS=bad/b0 B0_CHECKS_DIR=bad/checks
 
 Known misses
 ------------
@@ -544,3 +627,10 @@ No mutant of the last draw survived. Other limits of the bench:
 - The targets measurement reads the routed database. Run on the routed DEF of
   the same layout, it gives clock insertion 3 to 4 ps higher and counts more
   nets over B0's transition limit, so only the database's figures are used.
+- The check of B0 matches cells by instance name and compares their master,
+  place and orientation. A cell whose pins were moved to other nets, with its
+  master and place unchanged, is not counted as touched. B0's equivalence
+  check in sign-off covers its function.
+- B0's skew is measured under A0's constraints, because B0's own file changes
+  only the hold uncertainty and the transition limit. The skew limit was seen
+  to fail on edited figures only, not on a measured tree.
