@@ -1,15 +1,16 @@
 # Hand-off views of both revisions
 #
-# Each revision gets a folder under build/views: the abstract LEF and pin order, plain SDC of each
-# mode, a Liberty model of each corner, copies of the GDS, DEF, netlist and SPEF, and the timing
-# and drop reports of its last full sign-off run. B0's folder also holds the ECO note and the list
-# of touched cells.
+# Each revision gets a folder under build/views, listed with checksums in its manifest. The small
+# summaries also go to views/ in the checkout. tools/views.mk holds the rules that run the router.
 
 VIEWS_DIR ?= $(BUILD_DIR)/views
-VIEW_CORNERS := ss ff
-VIEW_MODES := func shift
+VIEWS_COMMITTED ?= views
 VIEW_REVISIONS := a0 b0
+VIEW_MODES := func shift
+VIEW_MODEL_CORNERS := ss ff
+VIEW_SPEF_CORNERS := ss ff tt
 STAMP_FILES_views = flow/views.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(B0_SDC)
+STAMP_FILES_view_reports = scripts/view_reports.py scripts/view_manifest.py
 
 view_results_a0 = $(FLOW_RESULTS)
 view_results_b0 = $(B0_RESULTS)
@@ -20,26 +21,27 @@ view_signoff_b0 = $(BUILD_DIR)/signoff/cxl_link_b0
 view_documents_a0 =
 view_documents_b0 = doc/eco_b0.rst $(B0_RESULTS)/b0_cells.tsv
 
-# Sign-off's reports that travel with each revision
-VIEW_REPORTS := report.json ir/VDD.log ir/VSS.log \
+view_upper = $(subst ss,SS,$(subst ff,FF,$(subst tt,TT,$(1))))
+view_mode = $(word 1,$(subst _, ,$(1)))
+view_corner = $(word 2,$(subst _, ,$(1)))
+
+# Sign-off's reports that the timing and drop reports are made from
+VIEW_SIGNOFF_REPORTS := report.json ir/VDD.log ir/VSS.log ir/VDD.voltage.csv ir/VSS.voltage.csv \
     $(foreach mode,$(VIEW_MODES),$(foreach corner,SS FF TT, \
         $(addprefix timing/$(mode)/$(corner)/,setup.rpt hold.rpt max_slew.rpt max_capacitance.rpt)))
-
-# Run one view session: $(1) revision, $(2) kind, $(3) its setting, $(4) log name
-define view_session
-	@mkdir -p $(VIEWS_DIR)/$(1)
-	VIEWS_DIR=$(VIEWS_DIR)/$(1) FLOW_RESULTS=$(view_results_$(1)) VIEW_EXTRA_SDC='$(view_extra_sdc_$(1))' VIEW_KIND=$(2) $(3) \
-	    $(PNR) -threads $(FLOW_THREADS) flow/views.tcl > $(VIEWS_DIR)/$(1)/$(4).log 2>&1 \
-	    || { tail -n 20 $(VIEWS_DIR)/$(1)/$(4).log; exit 1; }
-endef
 
 define view_rules
 $(1)_VIEW_ABSTRACT := $(addprefix $(VIEWS_DIR)/$(1)/,cxl_link.lef cxl_link.pins.tsv)
 $(1)_VIEW_SDC := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(1)/cxl_link_$(mode).sdc)
-$(1)_VIEW_MODELS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(1)/cxl_link_$(corner).lib)
-$(1)_VIEW_COPIES := $(addprefix $(VIEWS_DIR)/$(1)/cxl_link,.gds .def .v .spef)
-$(1)_VIEW_REPORTS := $(addprefix $(VIEWS_DIR)/$(1)/reports/,$(VIEW_REPORTS))
+$(1)_VIEW_MODELS := $(foreach corner,$(VIEW_MODEL_CORNERS),$(VIEWS_DIR)/$(1)/cxl_link_$(corner).lib)
+$(1)_VIEW_SPEF := $(foreach corner,$(VIEW_SPEF_CORNERS),$(VIEWS_DIR)/$(1)/cxl_link_$(corner).spef)
+$(1)_VIEW_COPIES := $(addprefix $(VIEWS_DIR)/$(1)/cxl_link,.gds .def .v)
+$(1)_VIEW_REPORTS := $(addprefix $(VIEWS_DIR)/$(1)/,cxl_link_timing.rpt cxl_link_timing_summary.rpt cxl_link_ir.rpt)
 $(1)_VIEW_DOCUMENTS := $(addprefix $(VIEWS_DIR)/$(1)/,$(notdir $(view_documents_$(1))))
+$(1)_VIEW_FILES := $$($(1)_VIEW_ABSTRACT) $$($(1)_VIEW_SDC) $$($(1)_VIEW_MODELS) $$($(1)_VIEW_SPEF) \
+    $$($(1)_VIEW_COPIES) $$($(1)_VIEW_REPORTS) $$($(1)_VIEW_DOCUMENTS)
+$(1)_VIEW_SIGNOFF := $(addprefix $(view_signoff_$(1))/,$(VIEW_SIGNOFF_REPORTS))
+$(1)_VIEW_COMMITTED := $(addprefix $(VIEWS_COMMITTED)/$(1)/,cxl_link.pins.tsv cxl_link_timing_summary.rpt cxl_link_ir.rpt)
 
 $$($(1)_VIEW_ABSTRACT) &: $(view_results_$(1))/6_final.odb $(call stamp,views)
 	@rm -f $$($(1)_VIEW_ABSTRACT)
@@ -51,7 +53,8 @@ $(VIEWS_DIR)/$(1)/cxl_link_%.sdc: $(view_results_$(1))/6_final.odb $(call stamp,
 	$$(call view_session,$(1),sdc,VIEW_MODE=$$*,sdc_$$*)
 	@test -s $$@
 
-$(VIEWS_DIR)/$(1)/cxl_link_%.lib: $(view_results_$(1))/6_final.odb $(call stamp,views)
+# Each model reads sign-off's extraction of its own corner. One model serves both modes.
+$(VIEWS_DIR)/$(1)/cxl_link_%.lib: $(view_results_$(1))/6_final.odb $(call stamp,views) $$($(1)_VIEW_SPEF)
 	@rm -f $$@
 	$$(call view_session,$(1),liberty,VIEW_CORNER=$$*,liberty_$$*)
 	@test -s $$@
@@ -60,26 +63,79 @@ $(VIEWS_DIR)/$(1)/cxl_link.%: $(view_results_$(1))/6_final.%
 	@mkdir -p $$(@D)
 	cp $$< $$@
 
-# A report that the last sign-off run did not leave, or that is older than the layout, fails the
-# target.
-$(VIEWS_DIR)/$(1)/reports/%: $(view_signoff_$(1))/% $(view_results_$(1))/6_final.def
-	@test $$< -nt $(view_results_$(1))/6_final.def || { echo "views: $$< is older than the layout"; exit 1; }
-	@mkdir -p $$(@D)
-	cp $$< $$@
+# Extraction, timing and drop come from the revision's last full sign-off run. A report that the
+# run did not leave, or that is older than the layout, fails the target.
+$(VIEWS_DIR)/$(1)/cxl_link_%.spef: $(view_results_$(1))/6_final.def
+	@spef=$(view_signoff_$(1))/parasitics/$$(call view_upper,$$*).spef; \
+	    test -f $$$$spef || { echo "views: $$$$spef is missing; run the full sign-off of $(1) first"; exit 1; }; \
+	    test $$$$spef -nt $$< || { echo "views: $$$$spef is older than the layout"; exit 1; }; \
+	    mkdir -p $$(@D); cp $$$$spef $$@
 
-$(view_signoff_$(1))/%:
+$$($(1)_VIEW_REPORTS) &: $$($(1)_VIEW_SIGNOFF) $(view_results_$(1))/6_final.def $(call stamp,view_reports)
+	@for report in $$($(1)_VIEW_SIGNOFF); do \
+	    test $$$$report -nt $(view_results_$(1))/6_final.def || { echo "views: $$$$report is older than the layout"; exit 1; }; \
+	done
+	$(PYTHON) scripts/view_reports.py --signoff $(view_signoff_$(1)) --revision $(1) --out $(VIEWS_DIR)/$(1)
+
+$$($(1)_VIEW_SIGNOFF):
 	@echo "views: $$@ is missing; run the full sign-off of $(1) first"; exit 1
 
 $(if $(view_documents_$(1)),$$($(1)_VIEW_DOCUMENTS): $(VIEWS_DIR)/$(1)/%: $(view_documents_$(1))
 	@mkdir -p $$(@D)
 	cp $$(filter %/$$*,$$^) $$@)
 
+$(VIEWS_DIR)/$(1)/cxl_link.manifest: $$($(1)_VIEW_FILES) $(call stamp,view_reports)
+	$(PYTHON) scripts/view_manifest.py --revision $(1) --out $$@ $$($(1)_VIEW_FILES)
+
+$(VIEWS_COMMITTED)/$(1)/%: $(VIEWS_DIR)/$(1)/%
+	@mkdir -p $$(@D)
+	cp $$< $$@
+
 .PHONY: views-$(1)
-views-$(1): $$($(1)_VIEW_ABSTRACT) $$($(1)_VIEW_SDC) $$($(1)_VIEW_MODELS) $$($(1)_VIEW_COPIES) \
-    $$($(1)_VIEW_REPORTS) $$($(1)_VIEW_DOCUMENTS)
+views-$(1): $(VIEWS_DIR)/$(1)/cxl_link.manifest $$($(1)_VIEW_COMMITTED)
 endef
 
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_rules,$(revision))))
 
 .PHONY: views
 views: $(addprefix views-,$(VIEW_REVISIONS))
+
+# Frozen pins and outline: B0's abstract and pin order must equal A0's, and each manifest must
+# match its folder.
+.PHONY: check-views
+check-views:
+	$(PYTHON) scripts/check_views.py --reference $(VIEWS_DIR)/a0 --revision $(VIEWS_DIR)/b0
+
+# Read-back at the next level
+# The block is timed flat from its netlist and extraction under its own SDC, and from its abstract
+# and model inside a wrapper under the same port budgets. READBACK_MODELS names another folder of
+# models to read back in place of the revision's own.
+READBACK_DIR ?= $(BUILD_DIR)/readback
+READBACK_RUNS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_MODEL_CORNERS),$(mode)_$(corner)))
+
+define readback_rules
+$(READBACK_DIR)/$(1)/wrapper_%.sdc: $(READBACK_DIR)/$(1)/flat_%.tsv scripts/readback_wrapper.py
+	$(PYTHON) scripts/readback_wrapper.py --pins $(VIEWS_DIR)/$(1)/cxl_link.pins.tsv \
+	    --sdc $(VIEWS_DIR)/$(1)/cxl_link_$$(call view_mode,$$*).sdc --flat $$< \
+	    --netlist $(READBACK_DIR)/$(1)/wrapper.v --out-sdc $$@
+
+.PHONY: readback-$(1)
+readback-$(1): $(foreach run,$(READBACK_RUNS),$(READBACK_DIR)/$(1)/flat_$(run).tsv $(READBACK_DIR)/$(1)/wrapper_$(run).tsv)
+	$(PYTHON) scripts/readback_compare.py --revision $(1) --runs $(READBACK_RUNS) --dir $(READBACK_DIR)/$(1) \
+	    --out $(READBACK_DIR)/$(1)/readback.rpt
+endef
+
+$(foreach revision,$(VIEW_REVISIONS),$(eval $(call readback_rules,$(revision))))
+
+.SECONDARY: $(foreach revision,$(VIEW_REVISIONS),$(foreach run,$(READBACK_RUNS),$(READBACK_DIR)/$(revision)/wrapper_$(run).sdc))
+
+.PHONY: readback
+readback:
+	@failed=; \
+	for revision in $(VIEW_REVISIONS); do \
+	    $(MAKE) --no-print-directory readback-$$revision || failed="$$failed $$revision"; \
+	done; \
+	echo "read-back failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+include tools/views.mk
