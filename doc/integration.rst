@@ -16,6 +16,22 @@ Inside the block the ``reg_clk`` tree is balanced to the mean insertion delay of
 the ``clk`` tree, so the chip balances the two pins and nothing else. Both
 clocks run at 100 MHz in scan shift.
 
+The port budgets in the delivered SDC count from the mean arrival of each
+clock at the block's registers, not from the pin. The chip should balance its
+own registers at the block's ports to that mean. Sign-off measured it with a
+BUFx4 driving each clock pin, and it is the same in A0 and B0, because the ECO
+left the tree as it was:
+
+=========== ======== ======== ========
+clock       SS (ps)  TT (ps)  FF (ps)
+=========== ======== ======== ========
+``clk``     252.3    183.4    145.4
+``reg_clk`` 250.6    181.9    142.6
+=========== ======== ======== ========
+
+The two trees' means are within 3 ps of each other at every corner. The
+registers at the ports lie within 11 ps of their clock's mean.
+
 Resets
 ------
 
@@ -27,6 +43,12 @@ with their buffers emptied, while either end of the link is in link reset. A
 flit from before the reset that arrives after it can bring the reset end up
 out of step, and its credit returns would then be counted again on top of the
 far transaction layer's new declaration and overrun its receive buffers.
+
+Scan shift leaves every flop, the register block's included, with whatever
+the chains last shifted in. After shift the chip must therefore assert both
+``rst_n`` and ``reg_rst_n``, each for at least two cycles of its own clock and
+with ``scan_en`` low, before the first transfer on any port. Asserting only
+one of them leaves the other domain's state from the chains.
 
 Transaction layer
 -----------------
@@ -87,5 +109,146 @@ reaches 1.92% on VSS at the east edge and 1.78% on VDD at the west edge, where
 the port registers stand in columns beyond the outermost strap of that rail,
 so the chip should not feed those edges more sparsely than stated.
 
+The block's share of the chip's static drop budget is what sign-off measured
+at those feed points, with 164 mW drawn (101 mW of it in the 16 SRAM macros):
+
+======== ================ ================
+rail     A0               B0
+======== ================ ================
+VDD      12.4 mV (1.78%)  12.4 mV (1.78%)
+VSS      13.4 mV (1.92%)  13.4 mV (1.92%)
+======== ================ ================
+
+The chip's drop from its bumps to the feed points adds to these, so a chip
+budget of, for example, 4% per rail leaves about 2% for the chip grid above
+the block. The drop report of each revision lists the worst instances of each
+rail.
+
 Signals route on M1 to M7 inside the block. M8 and M9 above the block carry
 only its supply straps.
+
+Pin order
+---------
+
+The pins are frozen, and B0's pins and outline are exactly A0's. The pin
+order lists the 2,249 signal pins with their edge, place along the edge,
+direction, layer and centre: 1,081 on the west edge, 135 on the north edge and
+1,033 on the east edge, none on the south edge. The west and east edges are
+listed from north to south and the north edge from west to east. The file is
+kept as ``views/a0/cxl_link.pins.tsv`` and ``views/b0/cxl_link.pins.tsv``.
+
+Hand-off views
+--------------
+
+``make views`` writes one folder for each revision, ``build/views/a0`` and
+``build/views/b0``. Each is listed in its ``cxl_link.manifest`` with the size
+and sha256 of every file, and ``make check-views`` checks both folders against
+their manifests and B0's abstract and pin order against A0's. A full run takes
+about a minute.
+
+============================================= ===================================================
+file                                          contents
+============================================= ===================================================
+``cxl_link.gds``, ``cxl_link.def``            routed layout
+``cxl_link.v``                                netlist with the scan chains
+``cxl_link.lef``                              abstract, pins and obstructions
+``cxl_link.pins.tsv``                         pin order
+``cxl_link_func.sdc``, ``cxl_link_shift.sdc`` constraints of each mode as plain SDC, with the
+                                              port budgets resolved to a reference register
+``cxl_link_ss.lib``, ``cxl_link_ff.lib``      timing model at SS (0.63 V, 100 C) and at FF
+``cxl_link_ss.spef``, ``cxl_link_ff.spef``,   sign-off's extraction at each corner
+``cxl_link_tt.spef``
+``cxl_link_timing.rpt``                       slack summary, then the worst setup and hold path
+                                              of each mode at each corner
+``cxl_link_ir.rpt``                           static drop of each rail, the worst instances and
+                                              the power analysed
+``eco_b0.rst``, ``b0_cells.tsv``              B0 only: the ECO note and the touched cells
+============================================= ===================================================
+
+ASAP7 has one set of extraction rules, so the three SPEF files of a revision
+are one extraction, and the manifest says so. Each model is written in a
+session with only its own corner loaded, from its corner's SPEF and the
+functional SDC without the port drive and load. The functional model also
+serves scan shift: the scan inputs' setup and hold checks and the scan outputs'
+arcs do not depend on ``scan_en``, and a model written in shift mode differed
+from it by 0.18 ps at most, so no shift model is delivered. Neither model times
+``scan_en`` itself, which is static in both modes. The timing and drop reports,
+and the SPEF, come from the revision's last full sign-off run, and ``make
+views`` refuses a report older than the layout.
+
+The timing and drop summaries are kept beside the pin order in ``views/``.
+
+A0 and B0
+---------
+
+B0 is the hold and transition ECO on A0's routed database (see its ECO note).
+Pins, outline, clock trees, macros and function are unchanged, so the LEF and
+pin order are the same files, and the chip needs no change between the two.
+The differences that matter at the chip level are these:
+
+============================== ======================== ========================
+item                           A0                       B0
+============================== ======================== ========================
+hold uncertainty in the SDC    5 ps                     10 ps
+data transition limit          120 ps                   90 ps, on outputs too
+worst setup slack, SS          54.8 ps                  52.6 ps
+worst hold slack, FF           7.3 ps                   3.2 ps
+cells                          A0's final database      30 touched (20 added)
+static drop, worst rail        1.92%                    1.92%
+============================== ======================== ========================
+
+The chip must read B0's own SDC and models with B0, because their hold
+uncertainty and transition limit differ.
+
+Reading the views back
+----------------------
+
+``make readback`` checks each revision's views as the chip will read them.
+The block is timed flat from its netlist and sign-off's SPEF under its own
+SDC, and then as a model inside a wrapper, from the abstract LEF and the
+Liberty model, in both modes at SS and FF. The wrapper gives every input the
+same BUFx4_ASAP7_75t_R driver and every output the same 5 fF load as the
+block's SDC, and its clocks are ideal at the block's pins. The budgets are
+taken from the plain SDC. Because they count from the tree's mean arrival and
+the wrapper's clock arrives at the pin, each input delay is raised and each
+output delay lowered by the mean arrival from the flat run, less the delay of
+the clock pin's own driver, which the model leaves out (252.0 minus 19.8 ps
+for ``clk`` at SS, 145.2 minus 7.4 ps at FF). The script compares the worst
+setup and hold slack at every port.
+
+The model may read a port's slack up to 65 ps better than flat timing at SS,
+40 ps better at FF, and 15 ps worse. The wrapper is never expected to be more
+pessimistic. It reads better because flat timing starts each budget at the
+reference register with the 5% derates on its clock path, late for setup and
+early for hold, while the wrapper's ideal clock has none. That register's
+early and late arrival lie 42 ps apart at SS (231.0 and 273.0 ps) and 22 ps
+apart at FF, and the scan outputs whose chains run on ``reg_clk`` take up to
+16 ps more, since their budget counts from ``clk``. The chip should therefore
+keep its own derated margin at the block's ports and not spend the model's
+extra slack.
+
+Both revisions pass. The table gives the least and greatest difference,
+wrapper minus flat, over all ports, in ps. It comes from ``make readback`` on
+the views of the final databases that the clean rebuild signed off
+(``build/readback/a0/readback.rpt`` and ``build/readback/b0/readback.rpt``).
+
+======== ====== ====== ================ ================= =================
+revision corner check  worst flat slack worst model slack difference
+======== ====== ====== ================ ================= =================
+A0       SS     setup  99.8             111.2             2.3 to 57.9
+A0       SS     hold   24.1             60.3              -3.7 to 43.6
+A0       FF     setup  288.8            296.5             1.4 to 28.2
+A0       FF     hold   8.4              26.3              -4.6 to 21.6
+B0       SS     setup  100.8            111.4             2.2 to 57.0
+B0       SS     hold   25.9             62.4              -4.7 to 42.5
+B0       FF     setup  288.8            296.5             1.4 to 28.4
+B0       FF     hold   9.3              26.9              0.2 to 21.6
+======== ====== ====== ================ ================= =================
+
+The functional mode is shown. Shift mode gives the same hold figures and
+setup differences within 0.4 ps of these, with setup slack larger by the
+10 ns period. The
+greatest differences are at ``scan_out[15]`` and ``scan_in[1]``, and on the
+functional ports at ``am_tx_data[60]`` (43.5 ps at SS). The worst port slack
+here is the ports' own, which is above the block's worst internal path in
+the timing report.

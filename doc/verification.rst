@@ -521,6 +521,22 @@ that the check printed.
      - ``make checks-b0`` with ``B0_RESULTS`` naming a copy of B0 whose DEF
        has the turned macro
      - ``failed B0 checks: check-b0``, and make exits with status 2
+   * - hand-off views, frozen pins
+     - copy of B0's views with ``tl_tx_valid`` on M6 in the pin order, and a
+       manifest written for it
+     - ``check_views: FAIL cxl_link.pins.tsv of b0 differs from a0's, first
+       at line 519``
+   * - hand-off views, manifest
+     - copy of A0's manifest with one digit of the netlist's checksum changed
+     - ``check_views: FAIL a0/cxl_link.v differs from its manifest entry``
+   * - read-back of the views
+     - A0's SS model with the setup arc of ``tl_tx_valid`` lowered by 100 ps
+     - ``readback: FAIL func_ss setup: tl_tx_valid reads 243.1 ps in the
+       wrapper and 131.7 ps flat``
+   * - read-back of the views
+     - A0's FF model written with both corners loaded
+     - none: the port arcs equalled the good model's and the run passed (see
+       below)
 
 The scan simulation reads only each chain's length and its flops' clock
 edges from the chain file, so it passed a file with two flops of one edge
@@ -572,6 +588,14 @@ count. The commands were:
 
    # the whole target, on a copy of B0 with the turned macro (the other files linked to B0's)
    make checks-b0 B0_RESULTS=bad/b0 B0_CHECKS_DIR=bad/checks
+
+The views check also failed once on a real leftover: after the shift-mode
+models were dropped, their files were still in ``build/views`` and the check
+reported each as not in the manifest. The fast model written with both corners
+loaded differed from the good one only in the ``minimum_period`` of ``clk``
+(804.65 ps, the slow corner's, against 513.59 ps), so the read-back, which
+compares port slack, cannot catch that fault. The views are written one corner
+to a session, which avoids it.
 
 Known misses
 ------------
