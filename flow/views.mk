@@ -107,27 +107,32 @@ check-views:
 	$(PYTHON) scripts/check_views.py --reference $(VIEWS_DIR)/a0 --revision $(VIEWS_DIR)/b0
 
 # Read-back at the next level
-# The block is timed flat from its netlist and extraction under its own SDC, and from its abstract
-# and model inside a wrapper under the same port budgets. READBACK_MODELS names another folder of
-# models to read back in place of the revision's own.
+# The block is timed flat from its netlist and extraction twice, under its own SDC and under the
+# wrapper's constraints with the block's derates (aligned), and from its abstract and model inside
+# the wrapper. READBACK_MODELS names another folder of models to read back in place of the
+# revision's own.
 READBACK_DIR ?= $(BUILD_DIR)/readback
 READBACK_RUNS := $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_MODEL_CORNERS),$(mode)_$(corner)))
 
+readback_block_sdc = $(if $(filter func_%,$(1)),$(FLOW_SDC),$(FLOW_SHIFT_SDC))
+
 define readback_rules
-$(READBACK_DIR)/$(1)/wrapper_%.sdc: $(READBACK_DIR)/$(1)/flat_%.tsv scripts/readback_wrapper.py
+$(READBACK_DIR)/$(1)/wrapper_%.sdc $(READBACK_DIR)/$(1)/aligned_%.sdc: $(READBACK_DIR)/$(1)/flat_%.tsv scripts/readback_wrapper.py
 	$(PYTHON) scripts/readback_wrapper.py --pins $(VIEWS_DIR)/$(1)/cxl_link.pins.tsv \
 	    --sdc $(VIEWS_DIR)/$(1)/cxl_link_$$(call view_mode,$$*).sdc --flat $$< \
-	    --netlist $(READBACK_DIR)/$(1)/wrapper.v --out-sdc $$@
+	    --netlist $(READBACK_DIR)/$(1)/wrapper.v --out-sdc $(READBACK_DIR)/$(1)/wrapper_$$*.sdc \
+	    --block-sdc $$(call readback_block_sdc,$$*) $(view_extra_sdc_$(1)) \
+	    --out-aligned-sdc $(READBACK_DIR)/$(1)/aligned_$$*.sdc
 
 .PHONY: readback-$(1)
-readback-$(1): $(foreach run,$(READBACK_RUNS),$(READBACK_DIR)/$(1)/flat_$(run).tsv $(READBACK_DIR)/$(1)/wrapper_$(run).tsv)
+readback-$(1): $(foreach run,$(READBACK_RUNS),$(foreach kind,flat aligned wrapper,$(READBACK_DIR)/$(1)/$(kind)_$(run).tsv))
 	$(PYTHON) scripts/readback_compare.py --revision $(1) --runs $(READBACK_RUNS) --dir $(READBACK_DIR)/$(1) \
 	    --out $(READBACK_DIR)/$(1)/readback.rpt
 endef
 
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call readback_rules,$(revision))))
 
-.SECONDARY: $(foreach revision,$(VIEW_REVISIONS),$(foreach run,$(READBACK_RUNS),$(READBACK_DIR)/$(revision)/wrapper_$(run).sdc))
+.SECONDARY: $(foreach revision,$(VIEW_REVISIONS),$(foreach run,$(READBACK_RUNS),$(foreach kind,wrapper aligned,$(READBACK_DIR)/$(revision)/$(kind)_$(run).sdc)))
 
 .PHONY: readback
 readback:
