@@ -22,7 +22,11 @@ endef
 define readback_tool_rules
 $(READBACK_DIR)/$(1)/flat_%.tsv: $(VIEWS_DIR)/$(1)/cxl_link.manifest scripts/readback_flat.tcl
 	$$(call readback_session,$(1),scripts/readback_flat.tcl,$$*, \
-	    READBACK_SDC='$$(if $$(filter func_%,$$*),$(FLOW_SDC),$(FLOW_SHIFT_SDC)) $(view_extra_sdc_$(1))',$$@)
+	    READBACK_KIND=block READBACK_SDC='$$(call readback_block_sdc,$$*) $(view_extra_sdc_$(1))',$$@)
+
+$(READBACK_DIR)/$(1)/aligned_%.tsv: $(READBACK_DIR)/$(1)/aligned_%.sdc scripts/readback_flat.tcl
+	$$(call readback_session,$(1),scripts/readback_flat.tcl,$$*, \
+	    READBACK_KIND=aligned READBACK_SDC=$(READBACK_DIR)/$(1)/aligned_$$*.sdc,$$@)
 
 $(READBACK_DIR)/$(1)/wrapper_%.tsv: $(READBACK_DIR)/$(1)/wrapper_%.sdc scripts/readback_wrapper.tcl
 	$$(call readback_session,$(1),scripts/readback_wrapper.tcl,$$*, \
