@@ -203,52 +203,126 @@ uncertainty and transition limit differ.
 Reading the views back
 ----------------------
 
-``make readback`` checks each revision's views as the chip will read them.
-The block is timed flat from its netlist and sign-off's SPEF under its own
-SDC, and then as a model inside a wrapper, from the abstract LEF and the
-Liberty model, in both modes at SS and FF. The wrapper gives every input the
-same BUFx4_ASAP7_75t_R driver and every output the same 5 fF load as the
-block's SDC, and its clocks are ideal at the block's pins. The budgets are
-taken from the plain SDC. Because they count from the tree's mean arrival and
-the wrapper's clock arrives at the pin, each input delay is raised and each
-output delay lowered by the mean arrival from the flat run, less the delay of
-the clock pin's own driver, which the model leaves out (252.0 minus 19.8 ps
-for ``clk`` at SS, 145.2 minus 7.4 ps at FF). The script compares the worst
-setup and hold slack at every port.
+``make readback`` checks each revision's views as the chip will read them. The
+block is placed as its model inside a wrapper, from the abstract LEF and the
+Liberty model, and timed in both modes at SS and FF. Every input gets the same
+BUFx4_ASAP7_75t_R driver and every output the same 5 fF load as in the block's
+SDC, and the clocks are ideal at the block's pins. The budgets come from the
+plain SDC. Because they count from the tree's mean arrival and the wrapper's
+clock arrives at the pin, each input delay is raised and each output delay
+lowered by the mean arrival from flat timing, less the delay of the clock
+pin's own driver (252.0 minus 19.8 ps for ``clk`` at SS, 145.2 minus 7.4 ps at
+FF).
 
-The model may read a port's slack up to 65 ps better than flat timing at SS,
-40 ps better at FF, and 15 ps worse. The wrapper is never expected to be more
-pessimistic. It reads better because flat timing starts each budget at the
-reference register with the 5% derates on its clock path, late for setup and
-early for hold, while the wrapper's ideal clock has none. That register's
-early and late arrival lie 42 ps apart at SS (231.0 and 273.0 ps) and 22 ps
-apart at FF, and the scan outputs whose chains run on ``reg_clk`` take up to
-16 ps more, since their budget counts from ``clk``. The chip should therefore
-keep its own derated margin at the block's ports and not spend the model's
-extra slack.
+The model is judged against the flat netlist and sign-off's SPEF timed under
+exactly the wrapper's constraints: the same clocks, converted port delays,
+driver, load, case analysis and uncertainty, with propagated clocks inside
+the block and the block's own derates, the SRAM macros' 10% included. The
+check compares the worst setup and hold slack at every port, and a port whose
+slack differs by more than the tolerance fails the run.
+
+Note that the model's setup and hold arcs carry the block's 5% derates, but
+its clock-to-output arcs do not. Without a derate on the model, every output
+read 18 to 27 ps better in the wrapper than flat at SS in setup, and 17 to
+26 ps better in hold. The wrapper therefore applies the block's cell and net
+derates (0.95 early, 1.05 late) to the model, and the chip must do the same
+with its own OCV derate on the block's delay arcs. With it, the outputs agree
+within 0.8 ps.
+
+Driving a long port net
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A Liberty pin has one capacitance, so the chip's driver sees the whole port
+net inside the block as a lumped load. Flat timing sees the routed RC net, in
+which the wire's resistance hides part of that capacitance from the driver.
+On the 57 inputs with the longest nets (the scan inputs, ``axi_araddr``,
+some of ``axi_wdata`` and both resets, up to 15 fF) the BUFx4 is up to
+9.2 ps slower in the wrapper at SS and 6.6 ps at FF, so the chip reads these
+ports up to that much pessimistic in setup and up to 7.9 ps (SS) and 6.3 ps
+(FF) optimistic in hold. The chip should keep that much hold margin at these
+north-edge ports. Because this is a property of the pin model and not of the
+block's arcs, the check takes each input's driver delay out of both slacks
+(the input's arrival at its own pin, since both runs set the same input
+delay) and reports it in its own column.
+
+Tolerance
+~~~~~~~~~
+
+With the driver taken out, two things remain that a table model cannot
+represent exactly.
+
+- Interpolation. The model's arcs are 8 by 8 tables and the wrapper
+  interpolates linearly between their index points. From the curvature of the
+  model's own tables (a quarter of each chord's deviation at its mid point)
+  this costs at most 0.5 ps at SS and 0.4 ps at FF.
+- The slew at the pin. The lumped load also slows the driver's output edge,
+  by up to 8.8 ps at SS and 3.5 ps at FF on the 15 fF port nets, and the
+  model's setup and hold tables rise by at most 0.41 ps (SS) and 0.37 ps (FF)
+  per ps of data slew between 10 and 80 ps. That is up to 3.6 ps at SS and
+  1.3 ps at FF.
+
+Merging arcs costs nothing more. The model keeps one setup and one hold arc
+per input, clock and edge, the worst over every register that the input
+reaches, and one clock-to-output arc per output, which is exactly the worst
+port slack that the check compares. The tolerance is therefore 4 ps at SS and
+2 ps at FF, in either direction. A model whose arc is 15 ps wrong fails it
+(see the verification notes).
 
 Both revisions pass. The table gives the least and greatest difference,
-wrapper minus flat, over all ports, in ps. It comes from ``make readback`` on
-the views of the final databases that the clean rebuild signed off
-(``build/readback/a0/readback.rpt`` and ``build/readback/b0/readback.rpt``).
+wrapper minus flat under the wrapper's constraints, over all ports, with the
+driver taken out, and the greatest driver difference. It comes from ``make
+readback`` on the views of the final databases that the clean rebuild signed
+off (``build/readback/a0/readback.rpt`` and
+``build/readback/b0/readback.rpt``), all figures in ps.
 
-======== ====== ====== ================ ================= =================
+======== ====== ====== ================ ================= ============== ===========
+revision corner check  worst flat slack worst model slack difference     driver
+======== ====== ====== ================ ================= ============== ===========
+A0       SS     setup  111.2            111.1             -1.2 to 2.2    9.2
+A0       SS     hold   53.6             59.2              -1.4 to 1.6    7.9
+A0       FF     setup  296.5            296.4             -0.8 to 1.6    6.6
+A0       FF     hold   22.0             25.8              -1.4 to 0.8    6.3
+B0       SS     setup  111.4            111.3             -2.0 to 2.1    8.3
+B0       SS     hold   55.4             61.7              -1.3 to 1.6    7.1
+B0       FF     setup  296.5            296.4             -0.8 to 1.6    6.0
+B0       FF     hold   23.0             26.5              -1.4 to 0.7    5.8
+======== ====== ====== ================ ================= ============== ===========
+
+The functional mode is shown. Shift mode gives the same differences, with
+setup slack larger by the 10 ns period. Of A0's 2,228 timed ports, 2,176
+agree within 0.5 ps in both checks at SS and 2,208 at FF. The largest differences are at ``axi_araddr[2]``,
+``scan_in[11]`` and ``reg_rst_n``, all long north-edge nets. The worst hold
+slack differs between the two columns by the driver's delay at ``rst_n`` and
+``reg_rst_n``.
+
+Against the block's own SDC
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The report also compares the wrapper with the block timed flat under its own
+SDC, as sign-off times it. That table is for the chip and is not judged. Its
+differences come from how the budgets are defined. The block's SDC starts
+each budget at the reference register with the derates on its clock path,
+late for setup and early for hold, while the wrapper's clock is ideal at the
+pin. That register's early and late arrival lie 42 ps apart at SS (231.0 and
+273.0 ps) and 22 ps apart at FF, and the scan outputs whose chains run on
+``reg_clk`` take up to 16 ps more, since their budget counts from ``clk``.
+The difference is fixed by the two flat runs alone, so it says nothing about
+the model, and we give no bound for it.
+
+======== ====== ====== ================ ================= ================
 revision corner check  worst flat slack worst model slack difference
-======== ====== ====== ================ ================= =================
-A0       SS     setup  99.8             111.2             2.3 to 57.9
-A0       SS     hold   24.1             60.3              -3.7 to 43.6
-A0       FF     setup  288.8            296.5             1.4 to 28.2
-A0       FF     hold   8.4              26.3              -4.6 to 21.6
-B0       SS     setup  100.8            111.4             2.2 to 57.0
-B0       SS     hold   25.9             62.4              -4.7 to 42.5
-B0       FF     setup  288.8            296.5             1.4 to 28.4
-B0       FF     hold   9.3              26.9              0.2 to 21.6
-======== ====== ====== ================ ================= =================
+======== ====== ====== ================ ================= ================
+A0       SS     setup  99.8             111.1             -6.1 to 32.7
+A0       SS     hold   24.1             59.2              -26.2 to 42.6
+A0       FF     setup  288.8            296.4             -6.6 to 14.3
+A0       FF     hold   8.4              25.8              -14.2 to 20.4
+B0       SS     setup  100.8            111.3             -5.7 to 32.0
+B0       SS     hold   25.9             61.7              -26.2 to 41.5
+B0       FF     setup  288.8            296.4             -5.0 to 14.6
+B0       FF     hold   9.3              26.5              -12.4 to 20.5
+======== ====== ====== ================ ================= ================
 
-The functional mode is shown. Shift mode gives the same hold figures and
-setup differences within 0.4 ps of these, with setup slack larger by the
-10 ns period. The
-greatest differences are at ``scan_out[15]`` and ``scan_in[1]``, and on the
-functional ports at ``am_tx_data[60]`` (43.5 ps at SS). The worst port slack
-here is the ports' own, which is above the block's worst internal path in
-the timing report.
+The chip should keep its own derated margin at the block's ports and not
+spend the difference between the two tables. The worst port slack here is the
+ports' own, which is above the block's worst internal path in the timing
+report.
