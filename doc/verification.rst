@@ -534,6 +534,11 @@ that the check printed.
      - ``readback: FAIL func_ss setup: tl_tx_valid reads 243.1 ps in the
        wrapper and 131.7 ps flat``
    * - read-back of the views
+     - A0's SS model with both setup tables of ``tl_tx_valid`` lowered by
+       15 ps
+     - ``readback: FAIL func_ss setup: tl_tx_valid reads 158.0 ps in the
+       wrapper and 143.1 ps flat, +15.0 ps without the driver``
+   * - read-back of the views
      - A0's FF model written with both corners loaded
      - none: the port arcs equalled the good model's and the run passed (see
        below)
@@ -596,6 +601,14 @@ loaded differed from the good one only in the ``minimum_period`` of ``clk``
 (804.65 ps, the slow corner's, against 513.59 ps), so the read-back, which
 compares port slack, cannot catch that fault. The views are written one corner
 to a session, which avoids it.
+
+The 100 ps row was run when the read-back was judged against the block's own
+SDC, with 65 ps of tolerance. The 15 ps fault is judged against the flat
+netlist under the wrapper's constraints, whose tolerance at SS is 4 ps. The
+same run's comparison with the block's own SDC read ``tl_tx_valid`` 26.3 ps
+better in the wrapper, which the old tolerance would have passed. The 15 ps
+run used ``READBACK_MODELS`` and a read-back folder of its own, so the good
+views were not touched. Only the SS model was changed, and the FF runs passed.
 
 Known misses
 ------------
