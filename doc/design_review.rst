@@ -180,8 +180,8 @@ that covers it.
      - ``tl_rx_early`` marks an early beat, and in the next cycle exactly one
        of ``tl_rx_commit`` and ``tl_rx_cancel`` follows, also when no beat
        arrives and across a link reset.
-     - bench run ``test=rx_full`` (idle cycle after an early beat, lone slot in
-       beat 0, link reset after an early beat)
+     - bench run ``test=rx_full`` (idle cycle or new first beat after an early
+       beat, lone slot in beat 0, link reset after an early beat)
    * - R20
      - The ``reg_clk`` flops are on a scan chain, so after shift a link reset
        alone left a random replay timer, replay limit and AXI4-Lite state.

@@ -44,7 +44,7 @@ also place a message at a chosen slot of a new flit. Toward the block it also
 stands for the PHY, which is where errors are injected (see below). A test can
 make it withhold or delay its acknowledgments, hold its own receive buffers,
 drop ``am_tx_ready``, reject the block's flits so that it sends requests of its
-own, and pause or reset itself.
+own, ignore them so that they stay unacknowledged, and pause or reset itself.
 
 The receive predictor (``rx_predictor.sv``) follows every beat on ``am_rx``
 and predicts the west-edge output three cycles later (released lanes, slot
@@ -56,7 +56,13 @@ with their tags, and the figures of ``RX_FLITS``, ``CRC_ERRORS`` and
 corrected-copy tracking) on its own. Lane roles of a beat are counted from the
 committed count at the start of its half, so a zero data slot is predicted as
 present. Every early beat is followed by exactly one predicted commit or
-cancel, also when the next cycle has no beat on ``am_rx``.
+cancel, also when the next cycle has no beat on ``am_rx`` or a new first beat.
+A flit cut by a new first beat is predicted by the specification's rules for
+malformed beat sequences. The early beat in front of it is cancelled, the new
+beat 0 is not released, and the new flit's half 0 fails, whatever its CRC,
+because the block checks it as the continuation of the cut flit. From there the
+rules for a failed half apply, so the flit counts in ``CRC_ERRORS`` and its
+status decides between a replay request and the corrected copy.
 
 The transaction-layer agent (``tl_agent.sv``) offers messages on ``tl_tx``
 within the credits shown, in full, random or scripted beats, or a preset list
@@ -106,17 +112,26 @@ reserved, in the last beat or up to three cycles later, or gives none. After a
 corrected status it sends the copy, which is good or damaged again. A random
 draw damages half 0 or half 1 in six cases of ten and gives a corrected status
 in five of ten, with a damaged copy in one of five. A test can also cut a flit
-after its beat 0 or beat 2 with a cycle without a beat, and then send the
-whole flit again.
+after its beat 0 or beat 2, with a cycle without a beat or with a new first
+beat, and the PHY then sends the whole flit again from its beat 0. The cut
+part gets no status, and the whole flit gets the status that the test chose.
 
 Runs
 ----
 
-The runs take about 11 seconds together in Verilator, the longest
-(``test=random``) about 3, and pass in both simulators. Sign-off allows twelve
-runs, so the tests of the specification's rules on data runs, link restarts
-and early commits are parts of existing runs where they fit, and
-``test=zero_line`` is the one run added for them.
+In the sign-off run of the bench at commit 0139843, which took 58 seconds with
+its build, Verilator gave the twelve runs 1.3 seconds of wall time together.
+The longest were ``test=random`` (0.24 s) and ``test=replay`` (0.18 s, 10,784
+cycles against the watchdog's 20,000). All twelve also pass in the simulator
+at that commit.
+
+Sign-off allows twelve runs, so the tests of the specification's rules on data
+runs, link restarts and early commits are parts of existing runs where they
+fit, and ``test=zero_line`` is the one run added for them. All twelve are now
+taken, so the tests of a new first beat and of the replay tags are parts of
+``test=rx_full`` and ``test=replay``. ``+test=replay_tag`` runs the tag part
+alone after its own bring-up, which is quicker while working on it, and is not
+in the list.
 
 .. list-table::
    :header-rows: 1
@@ -151,7 +166,9 @@ and early commits are parts of existing runs where they fit, and
        replay limit and a limit of 0. Then acknowledgments that free part of
        the buffer, first while a timer replay is held by ``am_tx_ready`` and
        then while one is under way, at four phases against the replayed
-       flits.
+       flits. Last, after a link reset, the replay tags through their wrap and
+       the count of consecutive replays up to its hold (see `Cut flits and
+       replay tags`_).
      - R3, R14, counterexample 4
    * - ``test=full_replay``
      - A request raised between beats 0 and 1 of a replayed flit, swept over
@@ -175,7 +192,7 @@ and early commits are parts of existing runs where they fit, and
      - Every receive buffer held, then a control flit damaged to read as the
        expected sequenced flit with slots, and a credit-only flit damaged to
        show slots. Each early beat must be cancelled. Then the early-commit
-       cases (see below).
+       cases (see below), among them flits cut by a new first beat.
      - R5, R19
    * - ``test=backpressure``
      - Long stops of ``am_tx_ready`` (skid of 8 beats at most, ``tl_tx_ready``
@@ -295,12 +312,68 @@ sweep that opens ``test=full_replay``, where the far side checks half 0 of
 every flit. R13 itself is a rule on the integration, so the bench can only
 keep it. The review findings R6 to R10 are covered by layout runs, not here.
 
+Cut flits and replay tags
+-------------------------
+
+Two later parts reach rules that no run had reached. Each check was seen to
+fail on a scratch change to a copy of the RTL, run alone with the simulator
+(``test=rx_full``, and ``+test=replay_tag`` for the tag part).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - case
+     - what the test checks
+     - first failure on a scratch change
+   * - new first beat, ``test=rx_full`` after the cut flits
+     - The far side sends beat 0 of a sequenced flit, or beats 0 to 2, and
+       then the same flit whole, so that its new first beat stands in place
+       of beat 1 or beat 3. Both places are sent with a clean status and with
+       a corrected one. The early beat in front must be cancelled in the next
+       cycle, the new beat 0 must not be released, and the new flit must fail
+       its half 0 and count in ``CRC_ERRORS``. After the clean status the
+       block must request a replay from the expected number, and after the
+       corrected one the copy must be delivered.
+     - Slot layout and CRC fields taken from ``am_rx_first``, so that the new
+       flit is framed as one of its own and passes: ``west edge: tl_rx_valid
+       1 tl_rx_cancel 0 tl_rx_commit 0, expected 0 0 0 (cycle 905)``.
+   * - the block's request tags, ``test=replay`` after a link reset
+     - Six far-side flits fail half 0 with a clean status, one at a time, and
+       each request is served before the next flit. The tags in the block's
+       headers must be exactly 1, 2, 3, 0, 1 and 2.
+     - Tag counter that wraps from 3 to 1: ``far side: unexpected replay
+       request from 7 with tag 1 (cycle 215)`` at the fourth request.
+   * - far-side tags and consecutive replays, ``test=replay``
+     - The far side ignores the block's flits, so one flit stays
+       unacknowledged, with ``REPLAY_TIMER`` at 0xFFFF and ``REPLAY_LIMIT``
+       at 255. It then sends 260 requests for that flit, one at a time, with
+       tags 1, 2, 3, 0 and on. Each must start exactly one replay, and
+       ``REPLAYS`` must rise by exactly 260. ``ERROR`` bit 0 must be clear
+       after 254 replays and set after the 255th, and it is cleared and must
+       be set again after each of the next five, because the count holds at
+       255.
+     - Count that wraps to 0 past 255: ``registers: 14 reads 00000002,
+       expected 00000001 (mask 00000001, cycle 5024)`` after the 256th
+       replay.
+   * - a tag last acted on, ``test=replay``
+     - The far side skips three tags, as if three requests were lost, so
+       that its next request carries the tag last acted on. The block must
+       ignore it, and its timer at 300 cycles must serve it with a replay
+       that sets ``ERROR`` bit 0 once more.
+     - Requests taken whatever their tag: ``a request with the tag last acted
+       on started a replay``.
+
+The runs with the unchanged RTL pass, so the RTL follows the specification in
+all four cases.
+
 How the checks were seen to fail
 --------------------------------
 
-Every kind of check but two has failed on a bad input. The table gives, for
-each, a mutant of the last mutant run that it caught, or a change that we made
-to a scratch copy of the RTL, and the first line it printed.
+Every kind of check has failed on a bad input. The table gives, for each, a
+mutant of the last mutant run that it caught, a change that we made to a
+scratch copy of the RTL, or a deliberate fault of the bench, and the first line
+it printed.
 
 .. list-table::
    :header-rows: 1
@@ -366,6 +439,13 @@ to a scratch copy of the RTL, and the first line it printed.
    * - directed checks of a test
      - ``apply_ack_next`` stuck at 1 (92)
      - ``far side: new flit 181 after replayed flit 178 with 180 acknowledged (cycle 1396)``
+   * - far side, skid limit
+     - the block sees ``am_tx_ready`` six cycles late (fault ``late_tx_ready``)
+     - ``far side: beat 9 after am_tx_ready fell in cycle 122 (cycle 131)``
+   * - watchdog
+     - the far side sees no beat of the block while its link is up (fault
+       ``lost_east_link``)
+     - ``watchdog: test replay still running in cycle 20001``
 
 The scratch changes were made to a copy of an earlier state of the new RTL,
 and built with the RTL's own assertions left out,
@@ -384,16 +464,56 @@ register behind the east output register. ``test=latency`` then failed with
 and printed ``FIGURE latency_tx_cycles 6``, and the latency script reported
 the miss. (That copy was of the RTL before the rules on data runs.) With three extra registers the longest skid that
 ``test=backpressure`` measured was 8 beats, still within the limit, against 6
-for the design itself. The skid check and the watchdog have therefore not
-been seen to fail.
+for the design itself.
+
+The skid check and the watchdog are therefore made to fail by sign-off's own
+fault check, on two deliberate faults of the bench that the sign-off
+configuration lists. Each is a patch in ``tests/faults/`` that changes only the
+bench's surroundings of the block. In ``late_tx_ready.patch`` the block sees
+``am_tx_ready`` through six registers, and in ``lost_east_link.patch`` the far
+side sees no beat of the block while its own link is up, so ``test=replay``
+waits for a control flit that never comes. The fault check plants each patch
+in a copy of the project, builds the bench and runs it, and passes only when
+the named run fails there and passes without the patch. It can be run alone
+with::
+
+    signoff run signoff/cxl_link.toml --only faults --out build/signoff/faults -j 4
+
+Our run at commit 0139843 gave ``PASS faults 2 of 2 items passed, 127 s``.
+The first lines of the runs that the faults were named for:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - fault
+     - run
+     - first failure
+   * - ``late_tx_ready``
+     - ``test=backpressure``
+     - ``far side: beat 9 after am_tx_ready fell in cycle 122 (cycle 131)``,
+       then 22 more errors, all of the skid check
+   * - ``lost_east_link``
+     - ``test=replay``
+     - ``watchdog: test replay still running in cycle 20001``, the run's only
+       error
+
+The late ready also fails ``test=link_reset`` and ``test=random``, and the lost
+link fails every run. The fault check builds the bench three times (once
+clean and once for each fault), which adds about two minutes to every full
+sign-off run. We keep it there rather than at release only, so that a change
+to the bench that blinds either check is seen at once.
 
 Mutants
 -------
 
 ``signoff run signoff/cxl_link.toml --only mutants`` draws 30 mutants over all
 modules and 20 more in control logic, and the bars are 26 and 14 caught. Our
-last run (signoff 1.6d, default seed), on the RTL of commit bcad494 with data
-runs, link restarts and early commits, gave:
+last run (signoff 1.6d, default seed) was
+``signoff run signoff/cxl_link.toml --only bench,coverage,mutants -j 6`` at
+commit 0139843, whose RTL is that of commit bcad494 with data runs, link
+restarts and early commits. It reached 99.5% of the RTL's lines and 98.6% of
+its branches, and its mutants gave:
 
 ================ ========= =========== ========== ===========
 draw             mutants   caught      equivalent survivors
@@ -618,24 +738,35 @@ No mutant of the last draw survived. Other limits of the bench:
 - The credits and ``tl_link_up`` at link-up and link-down are due one cycle
   after a credit return of the same verdict would show. The checks also
   accept them in the cycle of that return.
-- ``REPLAYS`` is checked exactly only when the far side raised no request.
-  A replay that a new request restarts at the flit that was next anyway, or
-  that an acknowledgment ends before it sends anything, cannot be seen on
-  ``am_tx``, so with requests in play the count is only bounded. The same
+- ``REPLAYS`` is checked exactly only when the far side raised no request,
+  and in the tag part of ``test=replay``, where the far side sends each
+  request alone and waits for its replay. A replay that a new request
+  restarts at the flit that was next anyway, or that an acknowledgment ends
+  before it sends anything, cannot be seen on ``am_tx``, so with requests in
+  play elsewhere the count is only bounded. The same
   holds for ``TX_FLITS`` when the far side dropped flits while it was down.
 - A timer replay is accepted from 300 to 312 cycles after the last
   acknowledgment that freed a flit, because the far side sees a replay only
   when its first beat leaves.
-- The 32-bit counters never wrap, timer replays are only run at settings of
-  256 and 300 cycles, and the count of consecutive replays never reaches its
-  hold at 255.
+- The 32-bit counters never wrap, and timer replays are only run at settings
+  of 256 and 300 cycles. The count of consecutive replays is seen only through
+  ``ERROR`` bit 0, which is checked at limits of 0, 3 and 255.
+- The replay tags wrap in directed parts with one request at a time. A tag
+  equal to the last one acted on is made only by the far side skipping three
+  tags on purpose, not by requests that were really served before the far end
+  saw them.
 - A flit with no FEC status is outside the PHY's rules in the interface
   description. ``test=crc_errors`` sends three on purpose, and the receive
   predictor accepts a missing status only while that test allows it.
 - A flit cut by a cycle without a beat is predicted to count no CRC failure
   and to raise no request, since the specification states only the cancel.
-  A new first beat in place of beat 1 or 3, the other case that ends a flit,
-  is never sent.
+  The same holds for the flit that a new first beat cuts, whose verdict never
+  comes.
+- A new first beat is sent only in place of beat 1 or beat 3, right behind an
+  early beat that was released, and it always starts the same flit again.
+  Behind a beat that was not released, the new beat 0 could itself be
+  released with its lanes in the wrong layout, which the specification does
+  not give, so the predictor reports such a beat as an error of the bench.
 - When the block goes down while one of its flits leaves, the slots that it
   had not yet placed are lost and their places go out empty. The far side
   drops such a flit and compares its slots only up to the first place that
