@@ -62,10 +62,9 @@ remove_fillers
 global_route -start_incremental
 
 # Input port nets
-# The north pins lie 88 um above the logic band, across the macro band, which has no rows. The
-# transition repair would put its buffer at the band's edge, beside the port's own input buffer,
-# where it only lengthens the wire. A port net within 5% of the 90 ps limit is therefore kept out of
-# the repairs and routed again from its pin.
+# A port net ends at its port buffer, so a repair buffer on it would only lengthen the wire. A port
+# net within 5% of the 90 ps limit is therefore kept out of the repairs and routed again from its
+# pin.
 set port_nets {}
 foreach port [get_ports -filter "direction == input"] {
     foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {

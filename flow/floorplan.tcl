@@ -79,11 +79,13 @@ set core_width [round_up $core_width $width_step]
 
 # Band geometry
 # Each pair faces its pin edges across a channel that carries only pin escapes. The north band
-# also opens a gap between its middle macros for the clock trunk and the north pins' wires.
-# Where 9 um channels would make the band wider than the outline that the target gives, all four
-# channels narrow alike, down to 7 um, which still holds the escapes of both facing pin edges. Only
-# below that does the band set the width and the utilization fall under the target.
-set gap [dbu 6.0]
+# also opens a gap between its middle macros for the clock trunk and the north pins' wires, with
+# rows at its top under the pins for the north port buffers. Where 9 um channels would make the
+# band wider than the outline that the target gives, all four channels narrow alike, down to 7 um,
+# which still holds the escapes of both facing pin edges. Only below that does the band set the
+# width and the utilization fall under the target.
+set gap [dbu 10.0]
+set port_rows 40
 set sliver_min [dbu 15.0]
 set channel [dbu 9.0]
 set channel_min [dbu 7.0]
@@ -155,7 +157,8 @@ foreach {band slices y left_orient right_orient width} [list \
             set x [expr {$x + $macro_width}]
             incr pair
             if {$band eq "north" && $pair == 2} {
-                lappend keepouts [list $x $keepout_bottom [expr {$x + $gap}] $keepout_top]
+                set port_rows_bottom [expr {$keepout_top - $port_rows * $row_height}]
+                lappend keepouts [list $x $keepout_bottom [expr {$x + $gap}] $port_rows_bottom]
                 set gap_center [expr {$x + $gap / 2}]
                 set x [expr {$x + $gap}]
             }
@@ -175,10 +178,24 @@ foreach box $keepouts {
 }
 
 # Rows and taps
-cut_rows -halo_width_x [microns $side_halo] -halo_width_y [microns $halo] -row_min_width [microns $sliver_min]
+# Rows in the gap survive the cut only down to the port rows at its top. The channels' rows are
+# narrower than the gap's and are cut.
+set row_min [expr {($gap + $channel) / 2 - 2 * $side_halo}]
+cut_rows -halo_width_x [microns $side_halo] -halo_width_y [microns $halo] -row_min_width [microns $row_min]
+set gap_rows 0
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    if {$width < $sliver_min && [$box yMin] < $port_rows_bottom} {
+        odb::dbRow_destroy $row
+    } elseif {$width < $sliver_min} {
+        incr gap_rows
+    }
+}
+puts "floorplan: $gap_rows port rows of [format %.1f [microns [expr {$gap - 2 * $side_halo}]]] um at the top of the north gap"
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
-    -halo_width_x [microns $side_halo] -halo_width_y [microns $halo] -row_min_width [microns $sliver_min]
+    -halo_width_x [microns $side_halo] -halo_width_y [microns $halo] -row_min_width [microns $row_min]
 
 # Signal layers
 set_routing_layers -signal M2-M7 -clock M4-M7

@@ -18,11 +18,12 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # M8 and M9 are sized for 2% of static drop at the logic band's density (about 3.2 W/mm2),
 # fed where the chip grid crosses the M9 straps. They carry no signal. M6 and M8 both run
 # east-west, so narrow M7 straps under the M9 straps complete the via stack between them.
-# Each rail has an M9 strap every 16 um from 3 um inside the core, so that the cells at the
-# west and east edges are within 11 um of one. At a 20 um pitch the west edge dropped 2.02%.
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 7.456 -pitch 16.0 -offset 3.528
+# Each rail has an M9 strap every 14.88 um from 3 um inside the core, 12 per rail, so that the
+# port register columns at the west and east edges are within 10.5 um of both rails. At a 16 um
+# pitch the last VSS strap stood 13.6 um from the east edge, which dropped 1.92%.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 6.896 -pitch 14.88 -offset 3.528
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 3.8 -pitch 10.8 -offset 2.7
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 6.4 -pitch 16.0 -offset 3.0
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 5.84 -pitch 14.88 -offset 3.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

@@ -11,7 +11,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Every west and east port has its register in the rows beside its pin, packed from the core's
 # edge inward at the pin's height. Left to the placer, the registers followed their logic up to
 # 157 um into the core, and the long port wires then sat inside the chip's share of the budget.
-# They are held through global placement only, so that legalisation can still move them a site.
+# They are held through global placement and the legalisation of the port buffers, which then
+# stand beside them rather than push them inward, and are free to move a site after that.
 proc port_registers {bterm} {
     set net [$bterm getNet]
     if {$net eq "NULL"} {
@@ -76,9 +77,17 @@ proc port_registers {bterm} {
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set clearance [expr {int(ceil(1.0 * $dbu / $site_width)) * $site_width}]
 set row_reach 4
-set rows [lsort -integer -index 0 [lmap row [$block getRows] {
-    list [[$row getBBox] yMin] $row
-}]]
+
+# Only the logic band's rows take port registers, since the port rows in the north gap lie 88 um
+# from the west and east edges.
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] >= 15 * $dbu} {
+        lappend rows [list [$box yMin] $row]
+    }
+}
+set rows [lsort -integer -index 0 $rows]
 set held {}
 foreach {edge pattern} {west tl_* east am_*} {
     set wanted {}
@@ -136,14 +145,33 @@ foreach {edge pattern} {west tl_* east am_*} {
         $count $edge [expr {[tcl::mathfunc::max {*}$depth] / double($dbu)}]]
 }
 
+# Port rows in the north gap
+# The rows under the north pins are kept for the north port buffers. The placer would otherwise
+# pull the north port registers into them, and legalisation would fill them with any cell whose
+# best place falls on the macro band, such as the SRAMs' write registers.
+set port_row_boxes {}
+set port_rows_area {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMax] - [$box xMin] < 15 * $dbu} {
+        lappend port_row_boxes [odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if {![llength $port_rows_area]} {
+            set port_rows_area [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        lset port_rows_area 1 [expr {min([lindex $port_rows_area 1], [$box yMin])}]
+        lset port_rows_area 3 [expr {max([lindex $port_rows_area 3], [$box yMax])}]
+    }
+}
+puts "place: [llength $port_row_boxes] port rows kept free through global placement"
+
 # Global placement
 # The density target leaves room in the logic band for the clock tree, hold buffers and the
 # next stepping's ECO. Timing-driven placement keeps none of its trial repairs, because those made
 # while cells are still bunched leave chains of buffers behind on short nets.
 set_routing_layers -signal M2-M7 -clock M4-M7
 global_placement -timing_driven -density 0.60 -keep_resize_below_overflow 0
-foreach inst $held {
-    $inst setPlacementStatus PLACED
+foreach blockage $port_row_boxes {
+    odb::dbBlockage_destroy $blockage
 }
 
 # Scan chains by location, then the scan_en tree
@@ -152,18 +180,44 @@ scan_stitch 16 $results/scan_chains.tsv
 scan_enable_tree
 
 # Port buffers and electrical repair
-# The port buffers are made legal before repair, because the north ones move from their pins
-# over the macro band to the nearest rows, about 90 um away, and must be sized for that wire.
+# The port buffers are made legal before repair, so that the north ones take the port rows under
+# their pins and are sized for the wire across the macro band to the logic band.
 # A slew margin of 25% repairs to 90 ps, the next stepping's data transition limit, so that its
 # ECO does not inherit those nets.
-buffer_ports
-detailed_placement
-estimate_parasitics -placement
-
-# scan_en is constant in both modes, and repair passes over nets under case analysis, so the case
-# analysis is lifted while repair runs. Without that the upper levels of the scan_en tree reached
-# 298 ps of transition at SS on the routed layout.
+# scan_en is constant in both modes, and port buffering and repair pass over nets under case
+# analysis, so the case analysis is lifted while they run. Without that scan_en had no buffer at
+# its pin, and the upper levels of its tree reached 298 ps of transition at SS on the routed layout.
 unset_case_analysis [get_ports scan_en]
+buffer_ports
+
+# The port rows become a fence that holds the north port buffers and nothing else, for every
+# later legalisation too.
+set port_region [odb::dbRegion_create $block north_port_rows]
+$port_region setRegionType EXCLUSIVE
+odb::dbBox_create $port_region {*}$port_rows_area
+set fenced 0
+foreach bterm [$block getBTerms] {
+    if {![string match {axi_*} [$bterm getName]] && [$bterm getName] ni {rst_n reg_rst_n scan_en}
+            && ![string match {scan_in*} [$bterm getName]] && ![string match {scan_out*} [$bterm getName]]} {
+        continue
+    }
+    if {[$bterm getNet] eq "NULL"} {
+        continue
+    }
+    foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            $port_region addInst $inst
+            incr fenced
+        }
+    }
+}
+puts "place: $fenced north port buffers fenced in the port rows"
+detailed_placement
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
+estimate_parasitics -placement
 repair_design -slew_margin 25
 set_case_analysis 0 [get_ports scan_en]
 

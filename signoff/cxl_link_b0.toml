@@ -48,5 +48,5 @@ reason = "no writable register has bits 31:16, so the upper half of the AXI4-Lit
 # Feed points of the chip grid on the M9 straps, every 40 um along each strap with VSS 20 um off VDD, as the
 # integration notes state, the same as A0's.
 [power]
-sources.VDD = [["M9", 11.540, 10.531], ["M9", 11.540, 50.531], ["M9", 11.540, 90.531], ["M9", 11.540, 130.531], ["M9", 11.540, 170.531], ["M9", 11.540, 210.531], ["M9", 11.540, 250.531], ["M9", 27.540, 10.531], ["M9", 27.540, 50.531], ["M9", 27.540, 90.531], ["M9", 27.540, 130.531], ["M9", 27.540, 170.531], ["M9", 27.540, 210.531], ["M9", 27.540, 250.531], ["M9", 43.540, 10.531], ["M9", 43.540, 50.531], ["M9", 43.540, 90.531], ["M9", 43.540, 130.531], ["M9", 43.540, 170.531], ["M9", 43.540, 210.531], ["M9", 43.540, 250.531], ["M9", 59.540, 10.531], ["M9", 59.540, 50.531], ["M9", 59.540, 90.531], ["M9", 59.540, 130.531], ["M9", 59.540, 170.531], ["M9", 59.540, 210.531], ["M9", 59.540, 250.531], ["M9", 75.540, 10.531], ["M9", 75.540, 50.531], ["M9", 75.540, 90.531], ["M9", 75.540, 130.531], ["M9", 75.540, 170.531], ["M9", 75.540, 210.531], ["M9", 75.540, 250.531], ["M9", 91.540, 10.531], ["M9", 91.540, 50.531], ["M9", 91.540, 90.531], ["M9", 91.540, 130.531], ["M9", 91.540, 170.531], ["M9", 91.540, 210.531], ["M9", 91.540, 250.531], ["M9", 107.540, 10.531], ["M9", 107.540, 50.531], ["M9", 107.540, 90.531], ["M9", 107.540, 130.531], ["M9", 107.540, 170.531], ["M9", 107.540, 210.531], ["M9", 107.540, 250.531], ["M9", 123.540, 10.531], ["M9", 123.540, 50.531], ["M9", 123.540, 90.531], ["M9", 123.540, 130.531], ["M9", 123.540, 170.531], ["M9", 123.540, 210.531], ["M9", 123.540, 250.531], ["M9", 139.540, 10.531], ["M9", 139.540, 50.531], ["M9", 139.540, 90.531], ["M9", 139.540, 130.531], ["M9", 139.540, 170.531], ["M9", 139.540, 210.531], ["M9", 139.540, 250.531], ["M9", 155.540, 10.531], ["M9", 155.540, 50.531], ["M9", 155.540, 90.531], ["M9", 155.540, 130.531], ["M9", 155.540, 170.531], ["M9", 155.540, 210.531], ["M9", 155.540, 250.531], ["M9", 171.540, 10.531], ["M9", 171.540, 50.531], ["M9", 171.540, 90.531], ["M9", 171.540, 130.531], ["M9", 171.540, 170.531], ["M9", 171.540, 210.531], ["M9", 171.540, 250.531]]
-sources.VSS = [["M9", 3.540, 30.531], ["M9", 3.540, 70.531], ["M9", 3.540, 110.531], ["M9", 3.540, 150.531], ["M9", 3.540, 190.531], ["M9", 3.540, 230.531], ["M9", 19.540, 30.531], ["M9", 19.540, 70.531], ["M9", 19.540, 110.531], ["M9", 19.540, 150.531], ["M9", 19.540, 190.531], ["M9", 19.540, 230.531], ["M9", 35.540, 30.531], ["M9", 35.540, 70.531], ["M9", 35.540, 110.531], ["M9", 35.540, 150.531], ["M9", 35.540, 190.531], ["M9", 35.540, 230.531], ["M9", 51.540, 30.531], ["M9", 51.540, 70.531], ["M9", 51.540, 110.531], ["M9", 51.540, 150.531], ["M9", 51.540, 190.531], ["M9", 51.540, 230.531], ["M9", 67.540, 30.531], ["M9", 67.540, 70.531], ["M9", 67.540, 110.531], ["M9", 67.540, 150.531], ["M9", 67.540, 190.531], ["M9", 67.540, 230.531], ["M9", 83.540, 30.531], ["M9", 83.540, 70.531], ["M9", 83.540, 110.531], ["M9", 83.540, 150.531], ["M9", 83.540, 190.531], ["M9", 83.540, 230.531], ["M9", 99.540, 30.531], ["M9", 99.540, 70.531], ["M9", 99.540, 110.531], ["M9", 99.540, 150.531], ["M9", 99.540, 190.531], ["M9", 99.540, 230.531], ["M9", 115.540, 30.531], ["M9", 115.540, 70.531], ["M9", 115.540, 110.531], ["M9", 115.540, 150.531], ["M9", 115.540, 190.531], ["M9", 115.540, 230.531], ["M9", 131.540, 30.531], ["M9", 131.540, 70.531], ["M9", 131.540, 110.531], ["M9", 131.540, 150.531], ["M9", 131.540, 190.531], ["M9", 131.540, 230.531], ["M9", 147.540, 30.531], ["M9", 147.540, 70.531], ["M9", 147.540, 110.531], ["M9", 147.540, 150.531], ["M9", 147.540, 190.531], ["M9", 147.540, 230.531], ["M9", 163.540, 30.531], ["M9", 163.540, 70.531], ["M9", 163.540, 110.531], ["M9", 163.540, 150.531], ["M9", 163.540, 190.531], ["M9", 163.540, 230.531]]
+sources.VDD = [["M9", 10.980, 10.531], ["M9", 10.980, 50.531], ["M9", 10.980, 90.531], ["M9", 10.980, 130.531], ["M9", 10.980, 170.531], ["M9", 10.980, 210.531], ["M9", 10.980, 250.531], ["M9", 25.860, 10.531], ["M9", 25.860, 50.531], ["M9", 25.860, 90.531], ["M9", 25.860, 130.531], ["M9", 25.860, 170.531], ["M9", 25.860, 210.531], ["M9", 25.860, 250.531], ["M9", 40.740, 10.531], ["M9", 40.740, 50.531], ["M9", 40.740, 90.531], ["M9", 40.740, 130.531], ["M9", 40.740, 170.531], ["M9", 40.740, 210.531], ["M9", 40.740, 250.531], ["M9", 55.620, 10.531], ["M9", 55.620, 50.531], ["M9", 55.620, 90.531], ["M9", 55.620, 130.531], ["M9", 55.620, 170.531], ["M9", 55.620, 210.531], ["M9", 55.620, 250.531], ["M9", 70.500, 10.531], ["M9", 70.500, 50.531], ["M9", 70.500, 90.531], ["M9", 70.500, 130.531], ["M9", 70.500, 170.531], ["M9", 70.500, 210.531], ["M9", 70.500, 250.531], ["M9", 85.380, 10.531], ["M9", 85.380, 50.531], ["M9", 85.380, 90.531], ["M9", 85.380, 130.531], ["M9", 85.380, 170.531], ["M9", 85.380, 210.531], ["M9", 85.380, 250.531], ["M9", 100.260, 10.531], ["M9", 100.260, 50.531], ["M9", 100.260, 90.531], ["M9", 100.260, 130.531], ["M9", 100.260, 170.531], ["M9", 100.260, 210.531], ["M9", 100.260, 250.531], ["M9", 115.140, 10.531], ["M9", 115.140, 50.531], ["M9", 115.140, 90.531], ["M9", 115.140, 130.531], ["M9", 115.140, 170.531], ["M9", 115.140, 210.531], ["M9", 115.140, 250.531], ["M9", 130.020, 10.531], ["M9", 130.020, 50.531], ["M9", 130.020, 90.531], ["M9", 130.020, 130.531], ["M9", 130.020, 170.531], ["M9", 130.020, 210.531], ["M9", 130.020, 250.531], ["M9", 144.900, 10.531], ["M9", 144.900, 50.531], ["M9", 144.900, 90.531], ["M9", 144.900, 130.531], ["M9", 144.900, 170.531], ["M9", 144.900, 210.531], ["M9", 144.900, 250.531], ["M9", 159.780, 10.531], ["M9", 159.780, 50.531], ["M9", 159.780, 90.531], ["M9", 159.780, 130.531], ["M9", 159.780, 170.531], ["M9", 159.780, 210.531], ["M9", 159.780, 250.531], ["M9", 174.660, 10.531], ["M9", 174.660, 50.531], ["M9", 174.660, 90.531], ["M9", 174.660, 130.531], ["M9", 174.660, 170.531], ["M9", 174.660, 210.531], ["M9", 174.660, 250.531]]
+sources.VSS = [["M9", 3.540, 30.531], ["M9", 3.540, 70.531], ["M9", 3.540, 110.531], ["M9", 3.540, 150.531], ["M9", 3.540, 190.531], ["M9", 3.540, 230.531], ["M9", 18.420, 30.531], ["M9", 18.420, 70.531], ["M9", 18.420, 110.531], ["M9", 18.420, 150.531], ["M9", 18.420, 190.531], ["M9", 18.420, 230.531], ["M9", 33.300, 30.531], ["M9", 33.300, 70.531], ["M9", 33.300, 110.531], ["M9", 33.300, 150.531], ["M9", 33.300, 190.531], ["M9", 33.300, 230.531], ["M9", 48.180, 30.531], ["M9", 48.180, 70.531], ["M9", 48.180, 110.531], ["M9", 48.180, 150.531], ["M9", 48.180, 190.531], ["M9", 48.180, 230.531], ["M9", 63.060, 30.531], ["M9", 63.060, 70.531], ["M9", 63.060, 110.531], ["M9", 63.060, 150.531], ["M9", 63.060, 190.531], ["M9", 63.060, 230.531], ["M9", 77.940, 30.531], ["M9", 77.940, 70.531], ["M9", 77.940, 110.531], ["M9", 77.940, 150.531], ["M9", 77.940, 190.531], ["M9", 77.940, 230.531], ["M9", 92.820, 30.531], ["M9", 92.820, 70.531], ["M9", 92.820, 110.531], ["M9", 92.820, 150.531], ["M9", 92.820, 190.531], ["M9", 92.820, 230.531], ["M9", 107.700, 30.531], ["M9", 107.700, 70.531], ["M9", 107.700, 110.531], ["M9", 107.700, 150.531], ["M9", 107.700, 190.531], ["M9", 107.700, 230.531], ["M9", 122.580, 30.531], ["M9", 122.580, 70.531], ["M9", 122.580, 110.531], ["M9", 122.580, 150.531], ["M9", 122.580, 190.531], ["M9", 122.580, 230.531], ["M9", 137.460, 30.531], ["M9", 137.460, 70.531], ["M9", 137.460, 110.531], ["M9", 137.460, 150.531], ["M9", 137.460, 190.531], ["M9", 137.460, 230.531], ["M9", 152.340, 30.531], ["M9", 152.340, 70.531], ["M9", 152.340, 110.531], ["M9", 152.340, 150.531], ["M9", 152.340, 190.531], ["M9", 152.340, 230.531], ["M9", 167.220, 30.531], ["M9", 167.220, 70.531], ["M9", 167.220, 110.531], ["M9", 167.220, 150.531], ["M9", 167.220, 190.531], ["M9", 167.220, 230.531]]
