@@ -66,7 +66,10 @@ foreach inst [$block getInsts] {
 # the one whose parent driver is closest, so that the new branch stays short. Taken from the
 # nearest register alone, three buffers hung 100 um from a leaf driver and slowed that net's
 # edges to 113 ps at SS, over the next stepping's 90 ps limit on a tree that its ECO may not touch.
+# A parent net takes at most two SRAM buffers while another within reach is free: on final-j six
+# landed on one upper-level net and slowed its edges to 101 ps at SS.
 set reach [expr {int(30.0 * [$block getDbUnitsPerMicron])}]
+set parent_uses [dict create]
 set index 0
 foreach pin $sram_clocks {
     set box [$pin getBBox]
@@ -79,7 +82,7 @@ foreach pin $sram_clocks {
     set candidates [lsort -integer -index 0 $candidates]
     set limit [expr {[lindex $candidates 0 0] + $reach}]
     set nearest ""
-    set shortest ""
+    set best ""
     foreach candidate $candidates {
         lassign $candidate distance register register_x register_y
         if {$distance > $limit} {
@@ -89,12 +92,16 @@ foreach pin $sram_clocks {
         set candidate_parent [[$leaf_buffer findITerm A] getNet]
         lassign [center [[$candidate_parent getFirstOutput] getInst]] driver_x driver_y
         set branch [expr {abs($driver_x - $register_x) + abs($driver_y - $register_y)}]
-        if {$shortest eq "" || $branch < $shortest} {
-            set shortest $branch
+        set uses [expr {[dict exists $parent_uses [$candidate_parent getName]] ? [dict get $parent_uses [$candidate_parent getName]] : 0}]
+        set score [list [expr {$uses >= 2}] $branch]
+        if {$best eq "" || [lindex $score 0] < [lindex $best 0]
+                || ([lindex $score 0] == [lindex $best 0] && [lindex $score 1] < [lindex $best 1])} {
+            set best $score
             set nearest $register
             set parent $candidate_parent
         }
     }
+    dict incr parent_uses [$parent getName]
     set name "sram_clock_buffer_$index"
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L] $name]
     set net [odb::dbNet_create $block "sram_clock_$index"]

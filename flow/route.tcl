@@ -16,13 +16,17 @@ global_route -congestion_iterations 100 -congestion_report_file $results/5_1_con
 
 # Timing repair on the global routes
 # The nets that repair and legal placement change are routed again at the end of the session.
+# Setup repair here resizes cells on paths that meet as well, down to the margin that it is given.
+# With none it gave back 35 ps on the west edge's unregistered inputs (tl_tx_slot_valid into the
+# staging queue's counts) for 0.1% of area, so it keeps 30 ps, which also leaves the next
+# stepping's hold repair room on those paths.
 estimate_parasitics -global_routing
 report_scene_slacks global_route
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 25
 set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -skip_pin_swap
+repair_timing -setup -skip_pin_swap -setup_margin 30
 repair_timing -hold -hold_margin 6
 
 # Hold repair puts small buffers on long nets, such as the east input pins' wires to their

@@ -1,4 +1,4 @@
-# Routing repair: the few violations that the detailed router leaves are cleared by moving a cell
+# Routing repair: transitions on the extracted wires and the detailed router's last markers
 #
 # The markers that the detailed router could not clear sat between the pin accesses of two
 # cells in neighbouring rows, so routing the nets again gives the same result. We give the
@@ -8,6 +8,9 @@
 
 set input_db $::env(FLOW_RESULTS)/5_route.odb
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] timing.tcl]
+
+load_modes
 
 proc read_markers {path} {
     set report [open $path]
@@ -32,8 +35,73 @@ proc read_markers {path} {
 set block [ord::get_db_block]
 set units [$block getDbUnitsPerMicron]
 set report_path $results/5_route_drc.rpt
+puts "route_repair: [llength [read_markers $report_path]] markers after detailed routing"
+
+# Transitions on the routed wires
+# Repair judges transitions on the global routes, and a few nets come out of detailed routing well
+# over that estimate: on final-j a 90 um net along the logic band's north edge read 147 ps at SS
+# against the 120 ps limit. Repair therefore runs once more on the extracted wires, to within 5% of
+# the limit only. At the 90 ps of the earlier stages, or even at 108 ps, it also put chains of small
+# buffers on the SRAM write data, whose half cycle then lost 30 ps. The cells that it adds or
+# resizes are made legal with every other cell held, and their nets are routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $results/5_2_route_repair.spef
+read_spef $results/5_2_route_repair.spef
+proc cell_state {inst} {
+    return [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [cell_state $inst]
+}
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+repair_design -slew_margin 5
+set_case_analysis 0 [get_ports scan_en]
+set changed {}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [cell_state $inst]} {
+        lappend changed $inst
+    }
+}
+puts "route_repair: [llength $changed] cells added or resized for transitions on the extracted wires"
+
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $changed $inst] < 0} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+check_placement
+
+set nets {}
+foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend nets $net
+        }
+    }
+}
+set nets [lsort -unique $nets]
+foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+global_route -end_incremental
+if {[llength $nets]} {
+    set report_path $results/5_2_route_drc_0.rpt
+    detailed_route -output_drc $report_path -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+}
 set markers [read_markers $report_path]
-puts "route_repair: [llength $markers] markers after detailed routing"
+puts "route_repair: [llength $nets] nets routed again, [llength $markers] markers"
 
 set round 0
 while {[llength $markers] > 0 && $round < 3} {
