@@ -28,7 +28,7 @@ for corner in ("ss", "ff"):
 # Figures printed for the record, without a limit of their own
 RECORDED = ["standard_cells", "standard_cell_area_um2", "slvt_cells", "hold_buffers", "hold_buffer_area_um2", "b0_slew_nets",
             "b0_hold_endpoints", "b0_slew_pct", "b0_hold_pct", "a0_slew_nets_over_120ps",
-            "a0_hold_endpoints_failing", "registers_clk", "registers_reg_clk"]
+            "a0_hold_endpoints_failing", "registers_clk", "registers_reg_clk", "north_port_slew_ps"]
 for corner in ("ss", "ff"):
     RECORDED += ["insertion_clk_%s_ps" % corner, "insertion_reg_clk_%s_ps" % corner]
     RECORDED += ["port_insertion_%s_%s_ps" % (edge, corner) for edge in ("west", "east", "north")]

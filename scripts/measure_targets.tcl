@@ -222,6 +222,18 @@ foreach line [split $text "\n"] {
 }
 set_max_transition 120 [current_design]
 figure b0_slew_nets [dict size $slow_nets]
+
+# Worst transition on the wires of the north data ports, over both corners
+set north_slew 0.0
+foreach port [get_ports {axi_* rst_n reg_rst_n scan_*}] {
+    foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $port]] {
+        set slew [get_property $pin slew_max]
+        if {$slew ne "" && $slew > $north_slew} {
+            set north_slew $slew
+        }
+    }
+}
+figure north_port_slew_ps [format %.1f $north_slew]
 figure a0_slew_nets_over_120ps [dict size $over_limit]
 
 # Hold endpoints at FF in both modes whose slack under our 5 ps of uncertainty is below 5 ps, so that
