@@ -79,6 +79,26 @@ signoff: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(SYNTH_NETLIST
 	$(MAKE) --no-print-directory checks-b0 || status=1; \
 	exit $$status
 
+# Release: the sign-off above, the hand-off views with their checks and read-back, then both
+# revisions judged at the release bars on the same build, side by side
+RELEASE_THREADS ?= 6
+.PHONY: release
+release:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff || status=1; \
+	$(MAKE) --no-print-directory views || status=1; \
+	$(MAKE) --no-print-directory check-views || status=1; \
+	$(MAKE) --no-print-directory readback || status=1; \
+	mkdir -p $(BUILD_DIR)/signoff; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(RELEASE_THREADS) --out $(BUILD_DIR)/signoff/release-a0 \
+	    > $(BUILD_DIR)/signoff/release-a0.log 2>&1 & a0=$$!; \
+	$(SIGNOFF) run $(B0_SIGNOFF_CONFIG) --release -j $(RELEASE_THREADS) --out $(BUILD_DIR)/signoff/release-b0 \
+	    > $(BUILD_DIR)/signoff/release-b0.log 2>&1 & b0=$$!; \
+	wait $$a0 || status=1; \
+	wait $$b0 || status=1; \
+	tail -n 1 $(BUILD_DIR)/signoff/release-a0.log $(BUILD_DIR)/signoff/release-b0.log; \
+	exit $$status
+
 # Equivalence of the placed netlist, with the scan chains stitched, against the RTL
 .PHONY: equiv-place
 equiv-place: $(FLOW_RESULTS)/3_place.v
