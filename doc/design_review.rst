@@ -86,9 +86,9 @@ that covers it.
      - The north band had no channel for the clock and north pins, and the
        falling-edge registers had no room in the cell-free channels.
      - medium
-     - A gap of about 6 um between the north band's middle macros. North port
-       registers sit at the logic band's north edge, and the falling-edge
-       registers at the channel mouths.
+     - A gap between the north band's middle macros, 6 um in the plan and 10
+       um since L2. North port registers sit at the logic band's north edge,
+       and the falling-edge registers at the channel mouths.
      - floorplan picture; early sign-off of the placed database
    * - R10
      - The setup estimates were optimistic: clock-to-Q and setup are 110 to 120
@@ -191,3 +191,85 @@ that covers it.
      - scan shift simulation, which ends with both resets and reads the
        registers back; with the link reset alone it failed (seed 2:
        ``REPLAY_TIMER`` read 0x2e29)
+
+Layout findings
+---------------
+
+A reading of the first signed-off layout found L1 to L4. The change that
+answers L2 widens the north gap and adds rows to it, so it was reviewed once
+more before its first placement, by a reader who had no part in it and was
+given the requirements, the specification, the change and the floorplan it
+produced. That review found L5 to L8, and each was fixed before the layout
+was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - L1
+     - Port registers were not at their pins. On final-f the east input
+       registers lay 40 to 158 um from the east edge, so the block's port
+       timing carried internal wire and changed with every layout.
+     - high
+     - Placement holds every west and east port register, with its reset
+       gate, in the rows beside its pin through global placement.
+     - floorplan check "port registers at their pins" (20 um), which failed on
+       final-f; run record "Port registers beside their pins"
+   * - L2
+     - The north pins lay 88 um above the logic band over rows-free macros,
+       so no north input wire could be cut. On final-i the worst reached 87.7
+       ps at SS against B0's 90 ps, and B0 of final-f had to route two
+       again.
+     - medium
+     - A 10 um north gap (channels 8.15 um) with 40 port rows at its top,
+       fenced for the north port buffers.
+     - targets figure ``north_port_slew_ps``; run record "Port rows in the
+       north gap"
+   * - L3
+     - B0's touched cells, SLVT share and hold buffers were printed and never
+       judged, macros were not compared with A0, and scan shift and reset
+       were not run on B0's netlist.
+     - medium
+     - ``make checks-b0``, run by ``make signoff``, fails on each limit of B0
+       and on a moved or turned macro.
+     - ``make checks-b0``, seen to fail on each item (verification document)
+   * - L4
+     - The sign-off records gave slack figures but not the paths.
+     - low
+     - Each record gives the worst setup and hold path of each mode with its
+       stages, and what would be tried next.
+     - run record "Release 1.0"
+   * - L5
+     - With the port rows in place, the port-register placement took them as
+       rows beside the west and east pins: 44 registers and inverters of
+       ``tl_tx_slot`` and ``am_tx_data`` would have been held 86 to 91 um from
+       their edges.
+     - high
+     - Only rows that span the logic band take port registers.
+     - floorplan check on final-j (worst 17.3 um)
+   * - L6
+     - ``scan_en`` got no port buffer, because port buffering passes over an
+       input under case analysis, and the specification named every north
+       port as buffered, the clocks included.
+     - medium
+     - The case analysis is lifted while the ports are buffered. The
+       specification names the two clocks as the exceptions.
+     - placement log of final-j (115 north port buffers in the port rows)
+   * - L7
+     - The change rebuilds A0, so the signed-off A0 and the B0 built on it
+       would no longer be what the checkout builds.
+     - medium
+     - A0 and B0 are signed off again from one clean rebuild, and B0's
+       touched cells are counted again.
+     - run record "Release 1.0"
+   * - L8
+     - R9, the README's floorplan utilization, the layout picture and a
+       comment of the B0 script still described the 6 um gap without rows.
+     - low
+     - Updated with the change.
+     - this table; README

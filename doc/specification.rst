@@ -563,14 +563,14 @@ so the rows need 16,461 um2. With a band height of 84 um plus halos, a core of
 width w gives rows of about (1.5w - 2 x 86)(w - 2), which reaches that area
 at w = 176.6 um.
 
-A band of eight macros with the architecture's channels of 9 um and a 6 um
-gap at the north centre is 175.8 um wide, which fits that core. The flow would
-narrow the four channels of each band alike if a smaller netlist made the core
-narrower than the band, but never below 7 um, which still carries the pin
-escapes of two macros on M4. The die is 177.66 by 266.49 um, with 0.54 um
-between core and die on every side, and the utilization at the floorplan is
-52.0% (8,560 um2 over 16,448 um2 of rows). Placement, the clock tree and timing
-repair bring the cells to 10,541 um2, or 64.1% of the same rows.
+A band of eight macros with channels of 9 um and a 10 um gap at the north
+centre would be 179.8 um wide, so the flow narrows the four channels of each
+band alike until the north band fits the core, to 8.15 um. It never narrows
+them below 7 um, which still carries the pin escapes of two macros on M4. The
+die is 177.66 by 266.49 um, with 0.54 um between core and die on every side.
+The rows are those of the logic band (16,448 um2) and 40 port rows of 8 um at
+the top of the north gap (86 um2), so the utilization at the floorplan is
+51.8% (8,560 um2 over 16,535 um2).
 
 Macros
 ~~~~~~
@@ -580,8 +580,9 @@ slice are two adjacent pairs. Slices 0 and 1 are in the north band and slices
 2 and 3 in the south, so each slice's write fan-out and bank read mux stay
 local. In each pair the two macros face their pin edges across a channel that
 carries pin escapes and no cells, and the pairs' back edges abut. The north
-band has a gap of 6 um between its middle macros for the clock trunk and the
-north pins' wires. The macros are turned so that their address, enable and
+band has a gap of 10 um between its middle macros for the clock trunk and the
+north pins' wires. The top 10.8 um of the gap, right under the north pins,
+holds 40 rows of 8 um (the port rows) for the north port buffers. The macros are turned so that their address, enable and
 clock pins lie at the end of the channel nearest the logic band, because they
 have half a cycle from the falling-edge registers, while the read data has a
 whole cycle. The falling-edge input registers sit in the logic band at the
@@ -607,7 +608,16 @@ port register lies within 18 um of its edge (median 5 um). Left to itself,
 the placer had pulled the east input registers up to 157 um into the core,
 where the wire from the pin used the chip's share of the port budget. The
 north port registers sit at the logic band's north edge, about 90 um from
-their pins, which the north budgets allow.
+their pins, which the north budgets allow. Each north input and output other
+than the two clocks has its port buffer in the port rows, so the wire between
+pin and buffer is a few um and the buffer, sized for it, drives the 88 um
+across the macro band. ``scan_en`` gets its buffer too, although it is held
+constant in both modes. Without
+those rows the first buffer of each north input stood at the logic band's edge,
+and on the layout of A0 the worst transition on a north input wire was 87.7 ps
+at SS (``axi_araddr[2]``), against B0's limit of 90 ps. Global placement keeps
+the port rows free of other cells, because the placer would pull the north
+port registers into them, away from the rest of their clock tree.
 
 Clock tree
 ~~~~~~~~~~
@@ -628,7 +638,7 @@ Power grid
 The grid has M1 and M2 rails, M5 and M6 straps over rows and macros, M7 straps
 of 0.544 um under the M9 straps (which join M6 to M8, since M6 and M8 run the
 same way), M8 straps of 1.6 um every 10.8 um per rail, and M9 straps of 1.6 um
-every 16 um per rail, the first 3 um inside the core. M8 and M9 are the block's
+every 14.88 um per rail (12 per rail), the first 3 um inside the core. M8 and M9 are the block's
 supply pins and carry no signal. At about 100 mW, of which 48 mW are the 3 mW
 assumed for each macro, the cells' 52 mW sit in the logic band at about 3.2
 W/mm2. With the chip grid feeding each M9 strap every 40 um (VSS 20 um off
@@ -637,7 +647,36 @@ VDD, 1.3% of 0.7 V, against the 2% limit. That analysis used the plan's power
 spread by cell area, not a simulated workload, and is an estimate. Sign-off's
 analysis with the workload's activity (155 mW) read 2.02% on VDD at a 20 um
 strap pitch, where the west edge's cells lay 15.5 um from the first VDD strap,
-so the pitch was reduced to 16 um (see the run records).
+so the pitch was reduced to 16 um. Once the port registers stood in columns
+along the west and east edges, the east edge read 1.92% on VSS, 13.6 um beyond
+the last VSS strap, and the pitch of 14.88 um brings both edges within about
+10.5 um of both rails (see the run records).
+
+B0 stepping
+-----------
+
+B0 adopts the revised fast-corner and aging figures, and A0 tapes out on the
+base figures. Both are delivered. B0 is made by a script on A0's routed
+database. The clock tree, macros, pins, outline and function stay as in A0,
+and B0 is proved equivalent to A0's netlist. Its limits differ from A0's as
+follows.
+
+=================================== ================ =====================
+figure                              A0               B0
+=================================== ================ =====================
+hold uncertainty                    5 ps             10 ps
+data transition                     120 ps           90 ps
+standard cells added, removed,      (not limited)    3% of A0's standard
+resized or moved                                     cells
+SLVT share of cells                 25%              25%
+hold buffers' share of cell area    10%              10%
+port-register skew at each edge     30 ps            30 ps
+macros' places and orientations     (placed)         as in A0
+=================================== ================ =====================
+
+Setup must stay met at the same uncertainty as A0's. A cell counts once
+against the 3%, whether it was added, removed, resized or moved, and taps and
+fill are not counted.
 
 Protocol models
 ---------------
