@@ -221,10 +221,10 @@ was built.
      - floorplan check "port registers at their pins" (20 um), which failed on
        final-f; run record "Port registers beside their pins"
    * - L2
-     - The north pins lay 88 um above the logic band over rows-free macros,
-       so no north input wire could be cut. On final-i the worst reached 87.7
-       ps at SS against B0's 90 ps, and B0 of final-f had to route two
-       again.
+     - The north pins lay 88 um above the logic band, over a macro band
+       without rows, so no north input wire could be cut. On final-i the
+       worst reached 87.2 ps at SS against B0's 90 ps, and B0 of final-f had
+       to route two such nets again.
      - medium
      - A 10 um north gap (channels 8.15 um) with 40 port rows at its top,
        fenced for the north port buffers.

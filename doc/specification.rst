@@ -614,7 +614,7 @@ pin and buffer is a few um and the buffer, sized for it, drives the 88 um
 across the macro band. ``scan_en`` gets its buffer too, although it is held
 constant in both modes. Without
 those rows the first buffer of each north input stood at the logic band's edge,
-and on the layout of A0 the worst transition on a north input wire was 87.7 ps
+and on the layout of A0 the worst transition on a north input wire was 87.2 ps
 at SS (``axi_araddr[2]``), against B0's limit of 90 ps. Global placement keeps
 the port rows free of other cells, because the placer would pull the north
 port registers into them, away from the rest of their clock tree.

@@ -216,3 +216,48 @@ columns read n/a. Area is standard-cell area in um2 without the macros.
      - 0
      - 10630
      - `M9 straps nearer the edges <grid-edges.rst>`_; drop 1.70% VDD, 1.61% VSS; not taken
+   * - final-j
+     - final (flow), port rows and 14.88 um straps
+     - +6.4
+     - 0
+     - +3.8
+     - 0
+     - 0
+     - 10311
+     - `port rows in the north gap <north-port-rows.rst>`_; setup given up at global route
+   * - final-k
+     - sign-off slack, electrical, power, ir
+     - +58.3
+     - 0
+     - +7.3
+     - 0
+     - 0
+     - 10399
+     - `port rows in the north gap <north-port-rows.rst>`_; one net at 140 ps, SRAM clock buffers on one parent
+   * - final-l
+     - final (flow), repair on extracted wires to 90 ps
+     - +20.0
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 10296
+     - `port rows in the north gap <north-port-rows.rst>`_; SRAM write data buffered
+   * - final-m
+     - final (flow), repair on extracted wires to 108 ps
+     - +16.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 10295
+     - `port rows in the north gap <north-port-rows.rst>`_; SRAM write data buffered
+   * - final-n
+     - sign-off slack, electrical, power, ir
+     - +70.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 10295
+     - `port rows in the north gap <north-port-rows.rst>`_; drop 1.69% VDD, 1.48% VSS
