@@ -261,3 +261,21 @@ columns read n/a. Area is standard-cell area in um2 without the macros.
      - 0
      - 10295
      - `port rows in the north gap <north-port-rows.rst>`_; drop 1.69% VDD, 1.48% VSS
+   * - final-n
+     - sign-off (A0) and release bars, release run
+     - +70.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 10295
+     - `release 1.0 <release.rst>`_; SIGNOFF PASS
+   * - b0-n
+     - B0 ECO on final-n, sign-off at B0's limits and release bars, release run
+     - +38.2
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 10297
+     - `release 1.0 <release.rst>`_; SIGNOFF PASS, 45 cells touched
