@@ -13,8 +13,8 @@ B0 is a script on A0's routed database, so A0's RTL, constraints and flow stay
 as they are and make still rebuilds A0 first. The clock tree, macros, pins,
 outline and function are frozen, and at most 3% of A0's standard cells may be
 added, resized or moved. We count against the standard cells of A0's final
-database, without macros, taps and fillers (69,964 cells, so the bar is
-2,098). The check of B0 (``make check-b0``) reads both final DEFs and matches
+database, without macros, taps and fillers (68,096 cells, so the bar is
+2,042). The check of B0 (``make check-b0``) reads both final DEFs and matches
 cells by instance name. A cell counts once, as added, as removed, as resized
 when its master differs (a threshold-voltage swap included), or as moved when
 its place or orientation differs. Decap cells are left out as well, and
@@ -38,18 +38,18 @@ against A0's final netlist, scan chains included.
 Result on A0
 ------------
 
-A0 is the layout final-i. Timed at B0's limits, it already meets hold (+2.3
-ps at FF) but has three pins over 90 ps, the worst 105.4 ps at a transition
-buffer of a wide select. The ECO touched 30 cells:
+A0 is the layout final-n. Timed at B0's limits, it already meets hold (+3.2
+ps at FF) but has 15 pins over 90 ps at SS, the worst 103.9 ps. The ECO
+touched 45 cells:
 
 ========= ===== ==========================================================
 kind      cells what
 ========= ===== ==========================================================
-added     20    18 transition buffers, 2 hold buffers
-resized   9     buffers and inverters of the repaired nets, one AO21
-moved     2     one of them also resized
+added     26    transition buffers, no hold buffer
+resized   19    buffers and inverters of the repaired nets
+moved     0
 removed   0
-touched   30    0.04% of A0's 69,964 standard cells (the bar is 3%)
+touched   45    0.07% of A0's 68,096 standard cells (the bar is 3%)
 ========= ===== ==========================================================
 
 Both columns below are sign-off's figures at B0's limits, in ps. The first is
@@ -58,25 +58,28 @@ A0 judged with ``-D layout=build/flow``.
 ============================== ======= ===================== ==================
 figure                         limit   A0 at B0's limits     B0
 ============================== ======= ===================== ==================
-setup slack, func SS           0       +54.8                 +52.6
-hold slack, FF                 0       +2.3                  +3.2
-hold slack, TT                 0       +9.1                  +9.5
-hold slack, SS                 0       +14.3                 +14.3
-worst data transition, SS      90      105.4 (3 pins over)   85.0
-SLVT cells                     25%     472 (0.7%)            472 (0.7%)
+setup slack, func SS           0       +70.5                 +38.2
+hold slack, FF                 0       +3.2                  +3.2
+hold slack, TT                 0       +9.0                  +9.0
+hold slack, SS                 0       +14.2                 +14.2
+worst data transition, SS      90      103.9 (15 pins over)  85.1
+SLVT share of cells            25%     5.3%                  5.3%
+static drop, worst rail        2%      1.69%                 1.69%
 ============================== ======= ===================== ==================
+
+Setup fell by 32 ps because the transition repair put two small buffers on
+the write data of one SRAM and sized its driver down, on a path that has half
+a cycle from its falling-edge register.
 
 What was run
 ------------
 
-In one clean rebuild, ``make signoff`` built A0 and then B0 from a fresh clone
-and gave SIGNOFF PASS for both, B0 at its own limits (the run record "Clean
-rebuilds of A0 and B0"). A0 at B0's limits was judged by a partial run
-(slack and electrical). Run later on the build of that rebuild, without
-rebuilding any stage, ``make checks-b0`` passed B0's scan shift, its reset
-check and its comparison with A0 (30 cells touched, SLVT on
-0.67% of cells, hold buffers on 4.99% of cell area, no macro moved or turned,
-and at most 18.8 ps of port-register skew at SS). The latency check reads A0's
-sign-off run and was not run on B0. The earlier B0 on final-f
-touched five cells, and the run record "First B0 ECO" has the trials that led
-to the script.
+In the release run, ``make release`` built A0 and then B0 from a fresh clone
+and gave SIGNOFF PASS for both, B0 at its own limits, and both passed
+``signoff run --release`` on that build (the run record "Release 1.0").
+``make checks-b0`` passed B0's scan shift, its reset check and its comparison
+with A0 (45 cells touched, SLVT on 5.28% of cells, no macro moved or turned,
+port-register skew within its window). A0 at B0's limits was judged by a
+partial run (slack and electrical) on the same layout built in another
+checkout. The latency check reads A0's sign-off run and was not run on B0.
+The trials that led to the script are in the run record "First B0 ECO".

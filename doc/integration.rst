@@ -25,12 +25,12 @@ left the tree as it was:
 =========== ======== ======== ========
 clock       SS (ps)  TT (ps)  FF (ps)
 =========== ======== ======== ========
-``clk``     252.3    183.4    145.4
-``reg_clk`` 250.6    181.9    142.6
+``clk``     245.6    179.2    143.0
+``reg_clk`` 237.6    171.7    133.9
 =========== ======== ======== ========
 
-The two trees' means are within 3 ps of each other at every corner. The
-registers at the ports lie within 11 ps of their clock's mean.
+The two trees' means are within 10 ps of each other at every corner. The
+registers at the ports lie within 9 ps of their clock's mean.
 
 Resets
 ------
@@ -105,18 +105,18 @@ feed points are given to sign-off. The chip grid must feed the block at these
 points or more densely. The block's 2% limit on static drop covers its own
 grid from these points to the cells. The chip's own drop to the feed points
 adds to it, and must be budgeted at the chip level. On A0 the block's own drop
-reaches 1.92% on VSS at the east edge and 1.78% on VDD at the west edge, where
-the port registers stand in columns beyond the outermost strap of that rail,
-so the chip should not feed those edges more sparsely than stated.
+reaches 1.69% on VDD and 1.48% on VSS, worst at the west and east edges, where
+the port registers stand in columns beside the outermost straps, so the chip
+should not feed those edges more sparsely than stated.
 
 The block's share of the chip's static drop budget is what sign-off measured
-at those feed points, with 164 mW drawn (101 mW of it in the 16 SRAM macros):
+at those feed points, with 161.7 mW drawn (101 mW of it in the 16 SRAM macros):
 
 ======== ================ ================
 rail     A0               B0
 ======== ================ ================
-VDD      12.4 mV (1.78%)  12.4 mV (1.78%)
-VSS      13.4 mV (1.92%)  13.4 mV (1.92%)
+VDD      11.8 mV (1.69%)  11.8 mV (1.69%)
+VSS      10.4 mV (1.48%)  10.4 mV (1.48%)
 ======== ================ ================
 
 The chip's drop from its bumps to the feed points adds to these, so a chip
@@ -191,10 +191,10 @@ item                           A0                       B0
 ============================== ======================== ========================
 hold uncertainty in the SDC    5 ps                     10 ps
 data transition limit          120 ps                   90 ps, on outputs too
-worst setup slack, SS          54.8 ps                  52.6 ps
-worst hold slack, FF           7.3 ps                   3.2 ps
-cells                          A0's final database      30 touched (20 added)
-static drop, worst rail        1.92%                    1.92%
+worst setup slack, SS          70.5 ps                  38.2 ps
+worst hold slack, FF           8.2 ps                   3.2 ps
+cells                          A0's final database      45 touched (26 added)
+static drop, worst rail        1.69%                    1.69%
 ============================== ======================== ========================
 
 The chip must read B0's own SDC and models with B0, because their hold
@@ -211,7 +211,7 @@ SDC, and the clocks are ideal at the block's pins. The budgets come from the
 plain SDC. Because they count from the tree's mean arrival and the wrapper's
 clock arrives at the pin, each input delay is raised and each output delay
 lowered by the mean arrival from flat timing, less the delay of the clock
-pin's own driver (252.0 minus 19.8 ps for ``clk`` at SS, 145.2 minus 7.4 ps at
+pin's own driver (245.4 minus 20.9 ps for ``clk`` at SS, 142.7 minus 8.0 ps at
 FF).
 
 The model is judged against the flat netlist and sign-off's SPEF timed under
@@ -235,15 +235,15 @@ Driving a long port net
 A Liberty pin has one capacitance, so the chip's driver sees the whole port
 net inside the block as a lumped load. Flat timing sees the routed RC net, in
 which the wire's resistance hides part of that capacitance from the driver.
-On the 57 inputs with the longest nets (the scan inputs, ``axi_araddr``,
-some of ``axi_wdata`` and both resets, up to 15 fF) the BUFx4 is up to
-9.2 ps slower in the wrapper at SS and 6.6 ps at FF, so the chip reads these
-ports up to that much pessimistic in setup and up to 7.9 ps (SS) and 6.3 ps
-(FF) optimistic in hold. The chip should keep that much hold margin at these
-north-edge ports. Because this is a property of the pin model and not of the
-block's arcs, the check takes each input's driver delay out of both slacks
-(the input's arrival at its own pin, since both runs set the same input
-delay) and reports it in its own column.
+On final-i, whose north inputs ran 88 um across the macro band to their first
+buffer, the 57 inputs with the longest nets (up to 15 fF) made the BUFx4 up to
+9.2 ps slower in the wrapper at SS and 6.6 ps at FF. The chip then read those
+ports up to 7.9 ps (SS) and 6.3 ps (FF) optimistic in hold. Since the north
+port buffers stand in the port rows under their pins, no input's driver
+differs by more than 0.3 ps between the two runs. Because this is a property
+of the pin model and not of the block's arcs, the check takes each input's
+driver delay out of both slacks (the input's arrival at its own pin, since
+both runs set the same input delay) and reports it in its own column.
 
 Tolerance
 ~~~~~~~~~
@@ -256,10 +256,11 @@ represent exactly.
   model's own tables (a quarter of each chord's deviation at its mid point)
   this costs at most 0.5 ps at SS and 0.4 ps at FF.
 - The slew at the pin. The lumped load also slows the driver's output edge,
-  by up to 8.8 ps at SS and 3.5 ps at FF on the 15 fF port nets, and the
-  model's setup and hold tables rise by at most 0.41 ps (SS) and 0.37 ps (FF)
-  per ps of data slew between 10 and 80 ps. That is up to 3.6 ps at SS and
-  1.3 ps at FF.
+  by up to 8.8 ps at SS and 3.5 ps at FF on the 15 fF port nets of final-i,
+  and the model's setup and hold tables rise by at most 0.41 ps (SS) and 0.37
+  ps (FF) per ps of data slew between 10 and 80 ps. That is up to 3.6 ps at
+  SS and 1.3 ps at FF. The shorter port nets of final-n make this smaller, and
+  the bound is kept.
 
 Merging arcs costs nothing more. The model keeps one setup and one hold arc
 per input, clock and edge, the worst over every register that the input
@@ -271,29 +272,27 @@ port slack that the check compares. The tolerance is therefore 4 ps at SS and
 Both revisions pass. The table gives the least and greatest difference,
 wrapper minus flat under the wrapper's constraints, over all ports, with the
 driver taken out, and the greatest driver difference. It comes from ``make
-readback`` on the views of the final databases that the clean rebuild signed
-off (``build/readback/a0/readback.rpt`` and
-``build/readback/b0/readback.rpt``), all figures in ps.
+readback`` in the release run, on the views of final-n and of B0 built on it
+(``build/readback/a0/readback.rpt`` and ``build/readback/b0/readback.rpt``),
+all figures in ps.
 
 ======== ====== ====== ================ ================= ============== ===========
 revision corner check  worst flat slack worst model slack difference     driver
 ======== ====== ====== ================ ================= ============== ===========
-A0       SS     setup  111.2            111.1             -1.2 to 2.2    9.2
-A0       SS     hold   53.6             59.2              -1.4 to 1.6    7.9
-A0       FF     setup  296.5            296.4             -0.8 to 1.6    6.6
-A0       FF     hold   22.0             25.8              -1.4 to 0.8    6.3
-B0       SS     setup  111.4            111.3             -2.0 to 2.1    8.3
-B0       SS     hold   55.4             61.7              -1.3 to 1.6    7.1
-B0       FF     setup  296.5            296.4             -0.8 to 1.6    6.0
-B0       FF     hold   23.0             26.5              -1.4 to 0.7    5.8
+A0       SS     setup  83.4             83.3              -0.9 to 0.0    0.3
+A0       SS     hold   57.6             57.8              -0.5 to 0.4    0.2
+A0       FF     setup  285.6            285.3             -0.5 to 0.0    0.3
+A0       FF     hold   23.8             24.0              -0.2 to 0.2    0.2
+B0       SS     setup  83.4             83.3              -0.5 to 0.0    0.3
+B0       SS     hold   52.6             52.8              -0.5 to 0.4    0.2
+B0       FF     setup  285.6            285.4             -0.3 to 0.0    0.3
+B0       FF     hold   18.8             19.0              -0.2 to 0.2    0.2
 ======== ====== ====== ================ ================= ============== ===========
 
 The functional mode is shown. Shift mode gives the same differences, with
-setup slack larger by the 10 ns period. Of A0's 2,228 timed ports, 2,176
-agree within 0.5 ps in both checks at SS and 2,208 at FF. The largest differences are at ``axi_araddr[2]``,
-``scan_in[11]`` and ``reg_rst_n``, all long north-edge nets. The worst hold
-slack differs between the two columns by the driver's delay at ``rst_n`` and
-``reg_rst_n``.
+setup slack larger by the 10 ns period. On final-i, before the port rows, the
+differences reached -1.4 to 2.2 ps, largest at long north-edge nets such as
+``axi_araddr[2]`` and ``scan_in[11]``.
 
 Against the block's own SDC
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -303,8 +302,8 @@ SDC, as sign-off times it. That table is for the chip and is not judged. Its
 differences come from how the budgets are defined. The block's SDC starts
 each budget at the reference register with the derates on its clock path,
 late for setup and early for hold, while the wrapper's clock is ideal at the
-pin. That register's early and late arrival lie 42 ps apart at SS (231.0 and
-273.0 ps) and 22 ps apart at FF, and the scan outputs whose chains run on
+pin. That register's early and late arrival lie 40 ps apart at SS (225.3 and
+265.6 ps) and 23 ps apart at FF, and the scan outputs whose chains run on
 ``reg_clk`` take up to 16 ps more, since their budget counts from ``clk``.
 The difference is fixed by the two flat runs alone, so it says nothing about
 the model, and we give no bound for it.
@@ -312,14 +311,14 @@ the model, and we give no bound for it.
 ======== ====== ====== ================ ================= ================
 revision corner check  worst flat slack worst model slack difference
 ======== ====== ====== ================ ================= ================
-A0       SS     setup  99.8             111.1             -6.1 to 32.7
-A0       SS     hold   24.1             59.2              -26.2 to 42.6
-A0       FF     setup  288.8            296.4             -6.6 to 14.3
-A0       FF     hold   8.4              25.8              -14.2 to 20.4
-B0       SS     setup  100.8            111.3             -5.7 to 32.0
-B0       SS     hold   25.9             61.7              -26.2 to 41.5
-B0       FF     setup  288.8            296.4             -5.0 to 14.6
-B0       FF     hold   9.3              26.5              -12.4 to 20.5
+A0       SS     setup  73.2             83.3              -6.2 to 32.2
+A0       SS     hold   28.6             57.8              -30.2 to 34.9
+A0       FF     setup  277.5            285.3             -4.3 to 14.8
+A0       FF     hold   10.4             24.0              -12.0 to 16.5
+B0       SS     setup  73.3             83.3              -4.4 to 32.4
+B0       SS     hold   23.6             52.8              -25.1 to 34.8
+B0       FF     setup  277.9            285.4             -4.3 to 14.4
+B0       FF     hold   5.4              19.0              -12.0 to 16.0
 ======== ====== ====== ================ ================= ================
 
 The chip should keep its own derated margin at the block's ports and not

@@ -119,7 +119,7 @@ part gets no status, and the whole flit gets the status that the test chose.
 Runs
 ----
 
-In the sign-off run of the bench at commit 0139843, which took 58 seconds with
+In the sign-off run of the bench at commit 6da3dfc, which took 58 seconds with
 its build, Verilator gave the twelve runs 1.3 seconds of wall time together.
 The longest were ``test=random`` (0.24 s) and ``test=replay`` (0.18 s, 10,784
 cycles against the watchdog's 20,000). All twelve also pass in the simulator
@@ -479,7 +479,7 @@ with::
 
     signoff run signoff/cxl_link.toml --only faults --out build/signoff/faults -j 4
 
-Our run at commit 0139843 gave ``PASS faults 2 of 2 items passed, 127 s``.
+Our run at commit 6da3dfc gave ``PASS faults 2 of 2 items passed, 127 s``.
 The first lines of the runs that the faults were named for:
 
 .. list-table::
@@ -511,7 +511,7 @@ Mutants
 modules and 20 more in control logic, and the bars are 26 and 14 caught. Our
 last run (signoff 1.6d, default seed) was
 ``signoff run signoff/cxl_link.toml --only bench,coverage,mutants -j 6`` at
-commit 0139843, whose RTL is that of commit bcad494 with data runs, link
+commit 6da3dfc, whose RTL is that of commit bcad494 with data runs, link
 restarts and early commits. It reached 99.5% of the RTL's lines and 98.6% of
 its branches, and its mutants gave:
 
@@ -802,3 +802,10 @@ No mutant of the last draw survived. Other limits of the bench:
 - B0's skew is measured under A0's constraints, because B0's own file changes
   only the hold uncertainty and the transition limit. The skew limit was seen
   to fail on edited figures only, not on a measured tree.
+- The targets check records the worst transition on the north port wires
+  (``north_port_slew_ps``) but holds it to no limit of its own. Sign-off's
+  electrical check holds every pin of B0 to 90 ps.
+- B0's transition repair can size a buffer down and put small buffers behind
+  it on a half-cycle path. Setup stays met, but on release 1.0 B0's worst
+  setup slack is 32 ps below A0's for that reason, and nothing checks that
+  margin apart from sign-off's slack bar of zero.
