@@ -9,6 +9,10 @@ B0_SDC ?= constraints/cxl_link_b0.sdc
 B0_SIGNOFF_CONFIG := signoff/cxl_link_b0.toml
 B0_SIGNOFF_FLAGS ?= --record -j 8
 
+# Spare cells: the mix of one cluster, and the clusters
+B0_SPARE_MIX := eco/spares.tsv
+B0_SPARE_CLUSTERS := 44
+
 # A0's parasitics as sign-off extracts them
 # The router's own extraction gives a port net the same capacitance as sign-off's but spreads it
 # along the wire, and it read the AXI outputs' transitions up to 25 ps faster. The ECO therefore
@@ -22,7 +26,7 @@ $(B0_PARASITICS): $(FLOW_RESULTS)/6_final.def
 	    || { tail -n 20 $(B0_RESULTS)/a0_signoff.log; exit 1; }
 	@test -f $@
 
-STAMP_FILES_b0 = eco/b0.tcl $(B0_SDC) $(FLOW_SETUP) flow/timing.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+STAMP_FILES_b0 = eco/b0.tcl $(B0_SPARE_MIX) $(B0_SDC) $(FLOW_SETUP) flow/timing.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
     $(call flow_hooks,wire_values.tcl)
 
 # ECO, fill, final database, DEF, netlist and extracted parasitics
@@ -30,11 +34,11 @@ $(B0_RESULTS)/6_final.odb $(B0_RESULTS)/6_final.def $(B0_RESULTS)/6_final.v $(B0
         $(B0_START) $(B0_PARASITICS) $(call stamp,b0)
 	@mkdir -p $(B0_RESULTS)
 	@rm -f $(B0_RESULTS)/6_final.*
-	B0_START=$(B0_START) B0_SDC=$(B0_SDC) B0_PARASITICS=$(B0_PARASITICS) FLOW_RESULTS=$(B0_RESULTS) $(PNR) -threads $(FLOW_THREADS) eco/b0.tcl \
+	B0_START=$(B0_START) B0_SDC=$(B0_SDC) B0_PARASITICS=$(B0_PARASITICS) B0_SPARE_CLUSTERS=$(B0_SPARE_CLUSTERS) FLOW_RESULTS=$(B0_RESULTS) $(PNR) -threads $(FLOW_THREADS) eco/b0.tcl \
 	    > $(B0_RESULTS)/b0.log 2>&1 || { tail -n 20 $(B0_RESULTS)/b0.log; exit 1; }
 	@for output in 6_final.odb 6_final.def 6_final.v 6_final.spef; do \
 	    test -f $(B0_RESULTS)/$$output || { echo "eco/b0.tcl left no $$output"; exit 1; }; done
-	@grep -h -e '^b0:' -e '^a0:' $(B0_RESULTS)/b0.log
+	@grep -h -E '^(a0|b0): [^ ]' $(B0_RESULTS)/b0.log
 
 # GDS, merged as A0's
 $(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/6_final.def $(call stamp,gds)
@@ -43,8 +47,20 @@ $(B0_RESULTS)/6_final.gds: $(B0_RESULTS)/6_final.def $(call stamp,gds)
 	    > $(B0_RESULTS)/6_gds.log 2>&1 || { tail -n 20 $(B0_RESULTS)/6_gds.log; exit 1; }
 	@test -f $@
 
-.PHONY: b0 signoff-b0
+# Placement picture of B0, beside the routed one
+STAMP_FILES_placement_picture = flow/placement_picture.py
+
+doc/placement_b0.png: $(B0_RESULTS)/6_final.def $(call stamp,placement_picture)
+	@rm -f $@
+	$(KLAYOUT) -zz -r flow/placement_picture.py -rd platform=$(FLOW_PLATFORM) -rd def_file=$(B0_RESULTS)/6_final.def \
+	    -rd image_file=$@ -rd width=$(PICTURE_WIDTH) > $(B0_RESULTS)/placement_picture.log 2>&1 \
+	    || { tail -n 20 $(B0_RESULTS)/placement_picture.log; exit 1; }
+	@test -f $@
+	@grep -h -e 'spare' -e 'wrote' $(B0_RESULTS)/placement_picture.log
+
+.PHONY: b0 signoff-b0 picture-b0
 b0: $(B0_RESULTS)/6_final.gds
+picture-b0: doc/placement_b0.png
 
 # Sign-off of B0 at its own limits
 # The frozen check compares B0 with A0's final DEF, and the equivalence check with A0's final

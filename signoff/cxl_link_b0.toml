@@ -15,11 +15,13 @@ synth = "build/flow/6_final.v"
 def = "$layout/6_final.def"
 gds = "$layout/6_final.gds"
 
-# The ECO adds and resizes cells on A0's routed database and leaves the rest of it as it was.
+# The ECO adds and resizes cells on A0's routed database and leaves the rest of it as it was. The
+# spare cells are the only added cells that are neither buffers nor sizes.
 [frozen]
 start = "build/flow/6_final.def"
 keep = ["ports", "clock_tree", "pins", "pin_order", "outline", "logic"]
-reason = "B0 is an ECO on A0's routed database: clock tree, macros, pins, outline and function stay as in A0, and only buffers and sizes may change"
+except = ["spare_*"]
+reason = "B0 is an ECO on A0's routed database: clock tree, macros, pins, outline and function stay as in A0, and only buffers and sizes may change; the spare cells (spare_*) are unused cells for a later metal-only change, with every input tied low and every output open, so they add no function"
 
 # Each mode reads A0's constraints and then B0's hold uncertainty and transition limit.
 [[mode]]
