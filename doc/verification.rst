@@ -629,6 +629,57 @@ that the check printed.
        B0's DEF has 69984``, ``no END COMPONENTS``, ``281611 components read,
        281612 declared``, ``the measurement did not finish``,
        ``port_skew_north_ff_ps was not measured``
+   * - B0, setup against A0
+     - release 1.0's sign-off reports of A0 and B0, whose worst setup slack
+       in func mode at SS is 70.5 ps and 38.2 ps (a copy of B0's report set
+       to 61.5 ps passed with 9 ps)
+     - ``MISS setup_vs_a0_ps: 32.3, at most 10``
+   * - B0, setup against A0
+     - B0's report without ``setup_slack_func_SS_ns``, the report of a
+       parasitics-only run in its place, or no report
+     - ``B0's report has no setup_slack_func_SS_ns``, ``B0's sign-off run is
+       PARTIAL and did not run the slack check``, ``No such file or
+       directory``
+   * - B0, spare mix
+     - release 1.0's B0 DEF, which has no spare cells
+     - ``MISS spare_mix_faults: 44, at most 0`` and ``c00 lacks 16 of its 16
+       spares, such as spare_c00_and2_0``
+   * - B0, spare cells
+     - release 1.0's B0 DEF with 44 clusters of the mix added, each input
+       on its cluster's tie net
+     - none from the spare checks, which listed 704 cells. The measured cell
+       count and the setup comparison missed, since the figures and reports
+       are of B0 without spares.
+   * - B0, spare mix
+     - that copy with ``spare_c03_nor2_1`` changed to ``NOR2xp33``, or with
+       ``spare_c43_bufx4_0`` renamed ``spare_c44_bufx4_0``
+     - ``spare_c03_nor2_1 is NOR2xp33_ASAP7_75t_R, not
+       NOR2xp67_ASAP7_75t_R``, ``spare_c44_bufx4_0 is outside clusters c00 to
+       c43``
+   * - B0, spare outputs
+     - that copy with the output of ``spare_c07_inv_0`` joined to net
+       ``_00001_``
+     - ``MISS spare_pin_faults: 1, at most 0`` and ``spare_c07_inv_0/Y is on
+       _00001_ and must be open``
+   * - B0, spare tie nets
+     - that copy with ``spare_c05_tie`` also reaching ``load_slew100674/A``
+       and pin B of ``spare_c09_and2_0`` taken off its tie net
+     - ``spare_c05_tie reaches load_slew100674/A`` and
+       ``spare_c09_and2_0/B is on no net, not on spare_c09_tie``
+   * - B0, spare area
+     - that copy with ``spare_c00_inv_0`` moved to y 178.47 um, inside the
+       16 um margin at the logic band's north edge (179.82 um)
+     - ``MISS spares_outside_area: 1, at most 0`` and ``spare_c00_inv_0 at
+       (25.110 178.470) to (25.326 178.740) um``
+   * - B0, spare mix file
+     - mix file with a count written as ``two``
+     - ``MISS spares: could not check the spare cells: ValueError: unread
+       line``
+   * - B0, spare flops in the scan shift
+     - a trial B0 netlist with spares, in which the scan enable of
+       ``spare_c07_flop_rise_0`` is on ``scan_en`` in place of its tie net
+     - ``scan_shift: 1 spare flops not held out of shift, the first:
+       spare_c07_flop_rise_0/SE is on scan_en``
    * - B0, scan shift
      - B0's netlist with the scan input of
        ``u_link_credit.counter[1].value[26]`` taken from ``value[25]``

@@ -41,11 +41,17 @@ checks:
 # transition limit, and the port-register skew does not depend on either.
 B0_CHECKS_DIR := $(BUILD_DIR)/checks/b0
 
+# Setup slack is compared between the two sign-off runs, which make signoff leaves in these folders.
+A0_SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/cxl_link/report.json
+B0_SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/cxl_link_b0/report.json
+
 .PHONY: check-b0
 check-b0: $(FLOW_RESULTS)/6_final.def $(B0_RESULTS)/6_final.def
 	$(MAKE) --no-print-directory measure-targets CHECK_LAYOUT=$(B0_RESULTS)/6_final.odb CHECKS_DIR=$(B0_CHECKS_DIR)
 	$(PYTHON) scripts/check_b0.py --a0 $(FLOW_RESULTS)/6_final.def --b0 $(B0_RESULTS)/6_final.def \
-	    --figures $(B0_CHECKS_DIR)/targets/measure.log --platform $(FLOW_PLATFORM)
+	    --figures $(B0_CHECKS_DIR)/targets/measure.log --platform $(FLOW_PLATFORM) \
+	    --a0-signoff $(A0_SIGNOFF_REPORT) --b0-signoff $(B0_SIGNOFF_REPORT) \
+	    --spare-mix $(B0_SPARE_MIX) --spare-clusters $(B0_SPARE_CLUSTERS)
 
 # B0's scan shift, reset check and comparison, each run even when an earlier one fails
 # The ECO leaves the scan flops and their order alone, so B0's netlist is shifted along A0's chain file.

@@ -19,6 +19,7 @@ SCAN_FLOP = re.compile(r"^\s*SDF[HL]x\w+_ASAP7_75t_\w+\s", re.M)
 INSTANCE = re.compile(r"^\s*(\w+)\s+(\\\S+|\w+)\s*\((.*?)\);", re.M | re.S)
 CONNECTION = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
 OUTPUT_PINS = ("Y", "Q", "QN")
+SPARE = re.compile(r"^spare_c(\d+)_")
 
 
 class ChainError(Exception):
@@ -308,6 +309,25 @@ def write_bench(path, ports, chains, cycles, seed, link_reset_only):
         handle.write("\n".join(lines) + "\n")
 
 
+def count_scan_flops(netlist):
+    """Scan flops on the chains, and the spare flops whose scan enable or scan input is not on their
+    cluster's tie net. Spare flops are on no chain."""
+    count = 0
+    problems = []
+    for master, name, body in INSTANCE.findall(netlist):
+        if not SCAN_FLOP.match(master + " "):
+            continue
+        spare = SPARE.match(name)
+        if not spare:
+            count += 1
+            continue
+        pins = dict(CONNECTION.findall(body))
+        for pin in ("SE", "SI"):
+            if pins.get(pin) != "spare_c%s_tie" % spare.group(1):
+                problems.append("%s/%s is on %s" % (name, pin, pins.get(pin, "no net")))
+    return count, problems
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--netlist", required=True, help="routed or placed netlist")
@@ -330,7 +350,10 @@ def main():
             netlist = handle.read()
     except OSError as error:
         sys.exit("scan_shift: %s" % error)
-    scan_flops = len(SCAN_FLOP.findall(netlist))
+    scan_flops, spare_problems = count_scan_flops(netlist)
+    if spare_problems:
+        sys.exit("scan_shift: %d spare flops not held out of shift, the first: %s"
+                 % (len(spare_problems), "; ".join(spare_problems[:3])))
     if scan_flops != flops:
         sys.exit("scan_shift: the netlist has %d scan flops and the chain file lists %d" % (scan_flops, flops))
 
