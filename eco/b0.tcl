@@ -71,7 +71,11 @@ foreach inst [standard_cells] {
 puts "b0: [dict size $a0_cells] standard cells in A0"
 
 # Incremental session
+# The routing layers and the share of tracks held back are the flow's, so that the nets routed
+# again here get layers as the flow gave them.
 remove_fillers
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
 global_route -start_incremental
 
 # Input port nets
