@@ -273,3 +273,68 @@ was built.
      - low
      - Updated with the change.
      - this table; README
+
+Spare-cell findings
+-------------------
+
+The spare cells of B0 were planned before their first layout, and the plan was
+read once by a reviewer who had no part in it, with the requirements, the
+specification, the ECO script and A0's routed layout. The reviewer modelled
+legalisation on A0's free sites and found S1 to S6. Each was fixed in the plan
+before the first layout with spares was built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The 132 spare flops are on no chain, so B0's scan shift simulation
+       would count 11,195 scan flops against the chain file's 11,063 and stop.
+     - high
+     - The scan shift leaves out flops named ``spare_*`` and fails when one's
+       SE or SI is off its cluster's tie net.
+     - ``make checks-b0``; the check seen to fail with a spare flop's SE on
+       ``scan_en`` (verification document)
+   * - S2
+     - Cutting all of the unpacker's 1,211 registers into four by x put two
+       clusters at the west edge, among its port registers, about 100 um from
+       the cancel, expected-number and acknowledgment registers, and a third
+       among the slot data.
+     - medium
+     - A group's centres come from its registers inside the allowed area,
+       without the unpacker's slot data (``lane``).
+     - ECO log, clusters 04 to 07 at x 125 to 141
+   * - S3
+     - Only centres outside the allowed area were moved in, so a centre 0.4 um
+       inside its east limit left six spares outside it after legalisation.
+     - medium
+     - Centres lie at least 4 um inside the area, and the ECO fails when a
+       spare comes to rest outside it.
+     - ECO log; ``make check-b0`` (``spares_outside_area``)
+   * - S4
+     - The plan claimed that the 16 um margins hold the falling-edge write
+       registers. 120 of the 556 stand inside the allowed area, and 21 of the
+       44 centres had one within 5 um.
+     - medium
+     - A centre keeps 6 um from every falling-edge register and every cell on
+       a net into an SRAM input other than its clock (1,995 cells), found by
+       query. The wires between those cells are not kept out.
+     - ECO log; B0's setup against A0's in ``make check-b0``
+   * - S5
+     - The register slave and the credit counters stand mostly in the north
+       margin, so their centres were pulled up to 15 um away, and nine
+       centres piled up within 9 um of one point.
+     - low
+     - The specification gives those distances. Every centre keeps 5 um from
+       the centres placed before it.
+     - placement picture of B0
+   * - S6
+     - The plan did not name the tie net, which the check of B0 needs.
+     - low
+     - The net of cluster NN is ``spare_cNN_tie``.
+     - ``make check-b0`` (``spare_pin_faults``)

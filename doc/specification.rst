@@ -674,9 +674,120 @@ port-register skew at each edge     30 ps            30 ps
 macros' places and orientations     (placed)         as in A0
 =================================== ================ =====================
 
-Setup must stay met at the same uncertainty as A0's. A cell counts once
+Setup must stay met at the same uncertainty as A0's, and B0's worst setup
+slack in func mode at SS may lie at most 10 ps below A0's. A cell counts once
 against the 3%, whether it was added, removed, resized or moved, and taps and
-fill are not counted.
+fill are not counted. Spare cells count as added cells.
+
+Transition repair
+~~~~~~~~~~~~~~~~~
+
+At B0's 90 ps limit, A0 has 24 nets with a pin over 85.5 ps (the limit less
+5%) on sign-off's parasitics, 8 of them in the ``scan_en`` tree. Most are long
+wires along the logic band's north edge on the way to an SRAM's write data,
+and a few are flops that drive half a dozen loads. The ECO repairs each net on
+its own, by these rules:
+
+- The driver is sized up within its family and threshold voltage, never down.
+  Registers and clock cells are never sized, because the clock tree is frozen
+  and a larger flop loads its leaf net.
+- Where no size fits, one buffer drives the loads over the limit (and any
+  load within 10 um of them), placed halfway between the driver and those
+  loads so that it splits the wire.
+- A candidate fits when every pin of the net, and of the nets into a resized
+  driver, meets the limit less 2% for a size (its wire is unchanged and is
+  timed on sign-off's parasitics) or less 5% for a buffer (whose new wires are
+  estimated), and when the worst setup slack through the net stays at or
+  above A0's worst, or gains. Among the candidates that fit, the one that
+  leaves the best slack through the net is taken.
+
+``scan_en`` is held constant in both modes, so no timed path runs through its
+tree, but its nets must meet the limit as well. They are found and sized with
+``scan_en`` free and judged by their pins alone. The script prints every net
+with each candidate's worst pin and slack, and the choice.
+
+Spare cells
+~~~~~~~~~~~
+
+B0 is the stepping that can still change base layers, so it carries unused
+cells for a later functional fix in metal only. There are 44 clusters of 16
+cells, 704 in all, or 1.03% of A0's 68,096 standard cells. Each cluster has
+this mix (``eco/spares.tsv``):
+
+==================== ===================== ===== ==========================================
+kind                 cell                  count use
+==================== ===================== ===== ==========================================
+tie                  TIELOx1_ASAP7_75t_R   1     drives every input of the cluster
+inverter             INVx2_ASAP7_75t_R     2     inversion, the select of a mux
+NAND2                NAND2xp5_ASAP7_75t_R  2
+NOR2                 NOR2xp67_ASAP7_75t_R  2
+AND-OR-invert        AOI21xp5_ASAP7_75t_R  1
+OR-AND-invert        OAI21xp5_ASAP7_75t_R  1
+2:1 mux function     AO22x1_ASAP7_75t_R    1     with a spare inverter on the select
+AND2                 AND2x2_ASAP7_75t_R    1     the reset in front of a spare flop
+buffer               BUFx2_ASAP7_75t_R     1
+buffer               BUFx4_ASAP7_75t_R     1
+flop, rising edge    SDFHx1_ASAP7_75t_L    2     one with reset, one without
+flop, falling edge   SDFLx1_ASAP7_75t_L    1
+==================== ===================== ===== ==========================================
+
+The logic cells are RVT, the flavour of most of the design's logic, and the
+flops are the design's own scan flops. ASAP7 has no mux cell, so a 2:1 mux is
+built from the AO22 and an inverter. No flop of the design has a reset pin:
+the resets are synchronous, and a register with reset is a flop with an AND2
+(or the like) in front of its D. A spare register with reset is built the same
+way, which is why each cluster has two rising-edge flops and an AND2.
+
+Every input of a cluster, the flops' CLK, D, SE and SI included, is tied low
+through the cluster's own tie cell (net ``spare_cNN_tie``), and every output
+is left open. The clock pins are tied rather than joined to the tree because
+the tree is frozen in B0. A spare flop on a leaf net would add a sink and load
+to a tree that the ECO may not change. A fix that takes a spare flop cuts its
+CLK from the tie and joins it to the nearest leaf net of its clock, and is
+timed again with that leaf's extra load. SE and SI stay tied, so a spare flop
+that is taken into use is outside the scan chains, and the scan shift
+simulation leaves the spares out. Cells are named ``spare_cNN_KIND_I`` (for
+example ``spare_c07_nand2_1``), with NN the cluster from 00 to 43.
+
+Placement
+^^^^^^^^^
+
+Spares stay inside the logic band, at least 16 um from its north and south
+edges and at least 20 um from the core's west and east edges. The edge strips
+hold the channel mouths, where the falling-edge write registers and the
+write-data buffers of the macros stand, and the port register columns. The
+port rows lie outside the band and never get a spare. Inside that area a
+cluster's centre also keeps 6 um from every falling-edge register and every
+cell on a net into an SRAM input other than its clock, because those
+half-cycle paths set the worst setup slack of both revisions.
+
+Twenty clusters sit near the control logic, four for each group: the CRC
+verdict (``u_crc_check``), the cancel, expected-number and acknowledgment path
+of the unpacker (``u_rx_unpacker`` without its slot data), the replay
+controller (``u_replay_ctrl``), the acknowledgment and credit counters
+(``u_link_credit``) and the register slave (``u_reg_block``). A group's
+registers inside the allowed area are ordered by x and cut into four parts,
+and a cluster is centred on the median x and y of each part. The other 24
+clusters are centred on a grid of 6 by 4 over the allowed area. Each centre is
+moved to the nearest point of a 1 um grid that is at least 4 um inside the
+allowed area, off the write-data paths and 5 um from every centre taken before
+it. The register slave and the credit counters stand mostly in the north
+strip, so their clusters sit at its inner edge, up to about 15 um from the
+registers they serve.
+
+The 16 cells of a cluster are put at its centre and legalised into free sites
+with every other cell locked, so no cell of A0 moves. The script fails when a
+spare comes to rest outside the allowed area, and it lists every spare with
+its place in ``build/b0/b0_spares.tsv``.
+
+A metal-only change
+^^^^^^^^^^^^^^^^^^^
+
+A fix picks the nearest cluster that has the kinds it needs, cuts their inputs
+from the tie net on the metal layers, and wires them in. A tied NAND2 or NOR2
+output already gives a constant 1 where a fix needs one. The change is proved
+against the patched RTL, and its sign-off keeps ``base_layers`` in its
+``[frozen]`` table, so that no cell, fill included, moves or changes.
 
 Protocol models
 ---------------
