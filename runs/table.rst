@@ -279,3 +279,30 @@ columns read n/a. Area is standard-cell area in um2 without the macros.
      - 0
      - 10297
      - `release 1.0 <release.rst>`_; SIGNOFF PASS, 45 cells touched
+   * - b0-t1
+     - B0 ECO trial on final-n, every candidate on estimates; router's timing
+     - +66.8
+     - 0
+     - +3.4
+     - 0
+     - 0
+     - n/a
+     - `B0 repair by net, and spare cells <b0-spares.rst>`_; ten pins over 90 ps at the router's extraction
+   * - b0-t3
+     - B0 ECO trial on final-n with spares; sign-off partial
+     - +70.6
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 10390
+     - `B0 repair by net, and spare cells <b0-spares.rst>`_; frozen and electrical fail
+   * - b0-t5
+     - B0 ECO trial on final-n, the flow's routing layers; sign-off partial
+     - +70.6
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - n/a
+     - `B0 repair by net, and spare cells <b0-spares.rst>`_; frozen, electrical, slack, clocks, constrained pass
