@@ -200,6 +200,17 @@ static drop, worst rail        1.69%                    1.69%
 The chip must read B0's own SDC and models with B0, because their hold
 uncertainty and transition limit differ.
 
+B0 carries 704 spare cells for a later metal-only fix, in 44 clusters of 16
+named ``spare_cNN_KIND_I``. They stand in the logic band, at least 16 um from
+its north and south edges and 20 um from the west and east edges, 20 of them
+near the control logic and 24 on a grid, and none in the port rows. Their
+inputs are tied low through one tie cell a cluster and their outputs are
+open, so they add leakage but no function, and the scan chains do not reach
+them. The specification gives the mix and the placement rule, and
+``build/b0/b0_spares.tsv`` lists every spare with its place. A fix that uses
+them changes only metal and vias, and the chip then takes B0's new GDS,
+netlist and SPEF with the same LEF and pin order.
+
 Reading the views back
 ----------------------
 

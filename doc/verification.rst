@@ -856,7 +856,21 @@ No mutant of the last draw survived. Other limits of the bench:
 - The targets check records the worst transition on the north port wires
   (``north_port_slew_ps``) but holds it to no limit of its own. Sign-off's
   electrical check holds every pin of B0 to 90 ps.
-- B0's transition repair can size a buffer down and put small buffers behind
-  it on a half-cycle path. Setup stays met, but on release 1.0 B0's worst
-  setup slack is 32 ps below A0's for that reason, and nothing checks that
-  margin apart from sign-off's slack bar of zero.
+- B0's transition repair times a buffer's new wires on placement estimates,
+  which read the long wires along the logic band's north edge up to a third
+  faster than sign-off does (56 against 86 ps on ``net98956``). Four long
+  nets took such a buffer because no size fitted, and only sign-off's
+  electrical check, after routing, shows whether they meet 90 ps.
+- The incremental router can give a net that the ECO routes again other
+  layers than the flow gave it, and a size that met the limit on A0's route
+  can then miss it (98.9 ps in a trial). The ECO gives the router the flow's
+  layers, and sign-off's electrical check catches what is left. Nothing in
+  the ECO itself times the routed result on sign-off's parasitics.
+- The spares keep 6 um from the cells of the write-data paths, but not from
+  the wires between them, so a tie net or a later metal-only change can still
+  be routed across a write-data wire.
+- The GDS merge (``flow/gds.py``) reports standard cells without a layout with
+  ``sys.exit`` and a message, which KLayout's batch mode turns into exit code
+  0, so that fault would not fail the build. The merge is part of A0's frozen
+  flow and was left as it is. Sign-off's DRC and LVS of the GDS still judge
+  the result.
