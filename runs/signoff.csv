@@ -21,15 +21,15 @@ cxl_link-b0,bench_latency_rx_cycles,3
 cxl_link-b0,bench_latency_tx_cycles,5
 cxl_link-b0,bench_rx_mflit_per_s,281.25
 cxl_link-b0,bench_tx_mflit_per_s,281.25
-cxl_link-b0,cell_area_um2,10296.7
+cxl_link-b0,cell_area_um2,10390.3
 cxl_link-b0,core_area_um2,31657.3
 cxl_link-b0,die_area_um2,47344.6
 cxl_link-b0,excepted_endpoints,0
 cxl_link-b0,exceptions,2
-cxl_link-b0,hold_slack_ns,0.003222
+cxl_link-b0,hold_slack_ns,0.003221
 cxl_link-b0,period_ns,0.888888
-cxl_link-b0,power_mw,161.681
-cxl_link-b0,setup_slack_ns,0.038212
+cxl_link-b0,power_mw,161.694
+cxl_link-b0,setup_slack_ns,0.070618
 cxl_link-b0,synth_cells,68096
 cxl_link-b0,timed_endpoints,50932
-cxl_link-b0,wire_length_um,866766
+cxl_link-b0,wire_length_um,867265
