@@ -181,7 +181,8 @@ The timing and drop summaries are kept beside the pin order in ``views/``.
 A0 and B0
 ---------
 
-B0 is the hold and transition ECO on A0's routed database (see its ECO note).
+B0 is the hold and transition ECO on A0's routed database, with spare cells
+(see its ECO note).
 Pins, outline, clock trees, macros and function are unchanged, so the LEF and
 pin order are the same files, and the chip needs no change between the two.
 The differences that matter at the chip level are these:
@@ -191,9 +192,10 @@ item                           A0                       B0
 ============================== ======================== ========================
 hold uncertainty in the SDC    5 ps                     10 ps
 data transition limit          120 ps                   90 ps, on outputs too
-worst setup slack, SS          70.5 ps                  38.2 ps
+worst setup slack, SS          70.5 ps                  70.6 ps
 worst hold slack, FF           8.2 ps                   3.2 ps
-cells                          A0's final database      45 touched (26 added)
+cells                          A0's final database      728 touched (712 added,
+                                                        704 of them spares)
 static drop, worst rail        1.69%                    1.69%
 ============================== ======================== ========================
 

@@ -306,3 +306,21 @@ columns read n/a. Area is standard-cell area in um2 without the macros.
      - 0
      - n/a
      - `B0 repair by net, and spare cells <b0-spares.rst>`_; frozen, electrical, slack, clocks, constrained pass
+   * - final-n
+     - sign-off (A0) and release bars, release run of release 1.1
+     - +70.5
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 10295
+     - `release 1.1 <release-1.1.rst>`_; SIGNOFF PASS, figures equal to release 1.0's
+   * - b0-n
+     - B0 ECO on final-n with spares, sign-off at B0's limits and release bars, release run of release 1.1
+     - +70.6
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 10390
+     - `release 1.1 <release-1.1.rst>`_; SIGNOFF PASS, 728 cells touched, 704 of them spares
