@@ -278,8 +278,8 @@ Spare-cell findings
 -------------------
 
 The spare cells of B0 were planned before their first layout, and the plan was
-read once by a reviewer who had no part in it, with the requirements, the
-specification, the ECO script and A0's routed layout. The reviewer modelled
+read once by a review that had no part in it, given the requirements, the
+specification, the ECO script and A0's routed layout. The review modelled
 legalisation on A0's free sites and found S1 to S6. Each was fixed in the plan
 before the first layout with spares was built.
 
