@@ -116,5 +116,5 @@ was committed after it, and ``make views`` on a later commit copies it in.
 The spare cells were not used for any change, so the metal-only path that
 they serve (a ``[frozen]`` table with ``base_layers``) has not been run. The
 release runs repeated the full checks but not the flow, so their figures are
-of the same build. CI ran on commit 1b93bdd, which builds what e5c4502 builds
-and adds documents.
+of the same build. CI ran from fresh clones of commits 1b93bdd and a371842, which build what
+e5c4502 builds and add documents (8 passed, 0 failed each time).
