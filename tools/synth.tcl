@@ -66,12 +66,17 @@ set_keep_hierarchy -all -across
 # Sources
 set sources {}
 set includes {}
+set defines {}
 set list_file [dict get $options files]
 foreach line [split [read [set channel [open $list_file]]] \n] {
     set line [string trim [regsub {(//|#).*} $line ""]]
     if {$line eq ""} continue
     if {[regexp {^\+incdir\+(.*)$} $line -> folder]} {
         lappend includes [string trimright $folder +]
+    } elseif {[regexp {^\+define\+(.*)$} $line -> names]} {
+        foreach name [split [string trimright $names +] +] {
+            lappend defines $name
+        }
     } else {
         lappend sources $line
     }
@@ -80,6 +85,9 @@ close $channel
 set read_options {-top cxl_link}
 foreach folder $includes {
     lappend read_options -include $folder
+}
+foreach name $defines {
+    lappend read_options -define $name
 }
 read_rtl {*}$read_options $sources
 link_design
