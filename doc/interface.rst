@@ -200,7 +200,8 @@ edge at which it is taken, and ``axi_rvalid`` rises at that edge.
 ====== ================ ====== ============ =================================================
 offset name             access reset        fields
 ====== ================ ====== ============ =================================================
-0x00   ``ID``           RO     0x434C0100   block identifier and revision
+0x00   ``ID``           RO     0x434C0100   31:16 block identifier 0x434C, 15:8 base-layer revision, 7:0 metal revision; B1 reads 0x434C0101
+0x04   ``CONTROL``      RW     0x00000000   B1 only (A0 and B0: reserved, reads 0, ignores writes): 0 ``FREEZE``
 0x08   ``REPLAY_TIMER`` RW     0x00000800   15:0 cycles without acknowledgment progress before a timer replay; a value under 256 is stored as 256
 0x0C   ``REPLAY_LIMIT`` RW     0x00000008   7:0 consecutive replays that raise the link error; 0 never raises it
 0x10   ``STATUS``       RO     0x00000000   0 link up, 1 replay due or in progress, 2 retry buffer full, 3 receiver waiting for a replay, 25:16 next transmit sequence number
@@ -218,6 +219,23 @@ them and a register reset leaves them as they are. ``REPLAY_TIMER`` and
 ``REPLAY_LIMIT`` return to their reset values on a register reset alone, and
 the link goes on running with those values. ``REPLAY_TIMER`` and
 ``REPLAY_LIMIT`` act from the cycle after the write.
+
+``ID`` reads 0x434C0100 in A0 and B0, whose function is the same, and
+0x434C0101 in B1: base layers 0x01, as A0's, and metal revision 0x01.
+
+``CONTROL`` exists in B1 only. Its bit 0, ``FREEZE``, is read-write, is
+written when ``axi_wstrb[0]`` is 1, and returns to 0 on a register reset
+alone; bits 31:1 read 0 and ignore writes. A write of ``FREEZE`` takes effect
+at the ``reg_clk`` edge at which ``axi_bvalid`` rises. While ``FREEZE`` is 1,
+``TX_FLITS``, ``RX_FLITS``, ``CRC_ERRORS`` and ``REPLAYS`` hold their values,
+and the events that occur meanwhile are lost, not counted later. An event is
+judged by the value of ``FREEZE`` that holds in its ``clk`` cycle: one in the
+``clk`` cycle that ends at the write's edge is counted under the old value,
+and one in any later ``clk`` cycle under the new value. A link reset still
+clears the counters while ``FREEZE`` is 1, and a register reset clears
+``FREEZE`` without touching the counters. To read the four counters from one
+instant, software writes 1 to ``FREEZE``, waits for the write response, reads
+the counters and writes 0.
 
 A write of 1 clears an ``ERROR`` bit at the ``clk`` edge in the middle of the
 ``reg_clk`` cycle that follows the write's edge. When the link sets the bit in

@@ -789,6 +789,72 @@ output already gives a constant 1 where a fix needs one. The change is proved
 against the patched RTL, and its sign-off keeps ``base_layers`` in its
 ``[frozen]`` table, so that no cell, fill included, moves or changes.
 
+B1 stepping
+-----------
+
+B1 is B0's base layers with new metal: the first metal revision of the
+stepping. It keeps B0's limits and carries one functional change, made with
+B0's spare cells alone.
+
+The counter freeze
+~~~~~~~~~~~~~~~~~~
+
+Software reads ``TX_FLITS``, ``RX_FLITS``, ``CRC_ERRORS`` and ``REPLAYS`` one
+AXI4-Lite read at a time, so a set of readings never comes from one instant,
+and an error rate taken from them (CRC failures against received flits) is
+skewed by the traffic between the reads. B1 therefore adds ``CONTROL`` at
+0x04, which A0 and B0 keep reserved, with one bit, ``FREEZE``: while it is 1
+the four counters hold their values and take no events. Its timing, reset and
+read-back are stated in the interface description (registers), and ``ID``
+reads 0x434C0101 in B1, its metal revision being 1. This is a functional
+change after the RTL was frozen for A0; this section is its reason, and the
+design review lists it.
+
+In the RTL, the change stands under the define ``BULLDOG_LL_B1``, in
+``rtl/reg_block.sv`` (the register, its write and read, and ``ID``),
+``rtl/link_credit.sv`` (each counter's clock-gate enable becomes
+``(event & ~FREEZE) | reset``) and ``rtl/cxl_link.sv`` (the wire between them).
+B1's own source list (``rtl/files_b1.f``) and design description
+(``design_b1.json``) set the define; A0's and B0's do not, and their synthesized
+netlist is the same as before the change, byte for byte. ``FREEZE`` crosses
+from ``reg_clk`` to ``clk`` directly, as the counters cross the other way,
+because both clocks come from one source and share every other edge.
+
+Outside the scan chains
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The ``FREEZE`` register is a spare flop whose SE and SI stay tied low: joining
+it to a chain would move the scan input of an existing flop, a change to the
+chains that B0's scan shift check and the test program would then have to
+follow. It is therefore a non-scan flop. Its register reset clears it, so in
+scan test, after a register reset, ``FREEZE`` is 0 and the counters' clock
+gates see the same enables as in A0. The cost is test coverage: scan patterns
+can neither set ``FREEZE`` to 1 nor capture its next state, so the stuck-at
+faults of the change's own cells (the decode and hold logic in front of the
+register, the register, and the freeze input of each gating cell) are not
+covered by scan; they are covered only by a functional test through the
+AXI4-Lite port. The B1 ECO note gives their count.
+
+The metal-only ECO
+~~~~~~~~~~~~~~~~~~
+
+A script on B0's routed database (``make b1``) wires the change from spare
+cells alone, as the B0 section's metal-only procedure states: it takes each
+cell from the nearest cluster that holds the kind it needs, cuts the cell's
+inputs from the cluster's tie net, connects it, and routes again only the nets
+it changed. No cell is added, removed, resized or moved, fill included. The
+``FREEZE`` register's CLK joins the nearest leaf net of ``reg_clk``, which is
+then timed with the extra load. The script prints every spare taken (its
+cluster, its function and its nets) and every existing pin that it moves to
+another net, and writes both lists beside the database.
+
+B1's sign-off keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``,
+``outline`` and ``clock_tree`` frozen against B0's routed result; the spare
+flop that joins the clock tree is the one exception. B1 is proved equivalent
+to B1's resynthesized RTL. B1's worst setup slack in func mode at SS may lie
+at most 10 ps below B0's, and the metal and via layers whose shapes differ
+from B0's are listed: they are the masks that B1 costs.
+
 Protocol models
 ---------------
 

@@ -491,6 +491,9 @@ module cxl_link #(
   logic [31:0] replays;
   logic [2:0]  error_bits;
   logic [2:0]  error_clear;
+`ifdef BULLDOG_LL_B1
+  logic        freeze;
+`endif
 
   link_credit u_link_credit (
     .clk(clk),
@@ -528,6 +531,10 @@ module cxl_link #(
     .crc_errors(crc_errors),
     .replays(replays),
     .error_bits(error_bits)
+`ifdef BULLDOG_LL_B1
+    ,
+    .freeze(freeze)
+`endif
   );
 
   // Register block
@@ -567,6 +574,10 @@ module cxl_link #(
     .credit_req(tl_tx_crd_avail_req),
     .credit_rsp(tl_tx_crd_avail_rsp),
     .credit_data(tl_tx_crd_avail_data)
+`ifdef BULLDOG_LL_B1
+    ,
+    .freeze(freeze)
+`endif
   );
 
 endmodule

@@ -54,6 +54,11 @@ module link_credit (
   output logic [31:0] crc_errors,
   output logic [31:0] replays,
   output logic [2:0]  error_bits
+`ifdef BULLDOG_LL_B1
+  ,
+  // B1 only: CONTROL.FREEZE from the register block, on reg_clk
+  input  logic        freeze
+`endif
 );
 
   // Transmit credits
@@ -174,7 +179,12 @@ module link_credit (
     logic [31:0] value;
     clock_gate count_gate (
       .clk(clk),
+`ifdef BULLDOG_LL_B1
+      // B1: while FREEZE is 1 an event is not counted; a link reset still clears the counter
+      .enable((count_event[i] & ~freeze) | rst),
+`else
       .enable(count_event[i] | rst),
+`endif
       .test_enable(test_enable),
       .gated_clk(gated_clk)
     );

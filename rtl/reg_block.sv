@@ -45,9 +45,20 @@ module reg_block (
   input  logic [7:0]  credit_req,
   input  logic [7:0]  credit_rsp,
   input  logic [7:0]  credit_data
+`ifdef BULLDOG_LL_B1
+  ,
+  // B1 only: CONTROL.FREEZE, to the status counters of the link domain
+  output logic        freeze
+`endif
 );
 
+`ifdef BULLDOG_LL_B1
+  // Revision 0x0101: base layers 0x01, metal revision 0x01
+  localparam logic [31:0] ID_VALUE = 32'h434C_0101;
+  localparam logic [5:0] ADDR_CONTROL = 6'h01;
+`else
   localparam logic [31:0] ID_VALUE = 32'h434C_0100;
+`endif
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
@@ -178,6 +189,21 @@ module reg_block (
     end
   end
 
+`ifdef BULLDOG_LL_B1
+  // B1: CONTROL, bit 0 FREEZE, set by a write with byte 0's strobe and cleared by the register reset.
+  // It takes its new value at the edge at which axi_bvalid rises.
+  logic write_control;
+  assign write_control = write_apply & write_aligned & (write_word == ADDR_CONTROL);
+
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst) begin
+      freeze <= 1'b0;
+    end else if (write_control & held_strobe[0]) begin
+      freeze <= held_data[0];
+    end
+  end
+`endif
+
   // Read data
   logic        read_aligned;
   logic [31:0] read_value;
@@ -186,6 +212,9 @@ module reg_block (
   always_comb begin
     case (axi_araddr[7:2])
       ADDR_ID: read_value = ID_VALUE;
+`ifdef BULLDOG_LL_B1
+      ADDR_CONTROL: read_value = {31'd0, freeze};
+`endif
       ADDR_REPLAY_TIMER: read_value = {16'd0, replay_timer};
       ADDR_REPLAY_LIMIT: read_value = {24'd0, replay_limit};
       ADDR_STATUS: read_value = {6'd0, next_seq, 12'd0, rx_waiting, buffer_full, replay_active, link_up};
