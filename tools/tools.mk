@@ -36,6 +36,25 @@ $(SYNTH_NETLIST): $(SYNTH_INPUTS)
 	    $(SYNTH_OPTIONS) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -h -e 'FLOW-04[0-2]' -e 'PROOF-001' $(SYNTH_DIR)/synth.log
 
+# Synthesis of B1's RTL, for B1's equivalence check: the same script on B1's source list
+B1_RTL_LIST ?= rtl/files_b1.f
+B1_RTL_SOURCES = $(shell sed -e 's:\(//\|\#\).*::' -e '/^ *+/d' $(B1_RTL_LIST) 2>/dev/null)
+B1_SYNTH_DIR = $(BUILD_DIR)/b1/synth
+B1_SYNTH_NETLIST = $(B1_SYNTH_DIR)/cxl_link.synth.v
+
+STAMP_FILES_synth_b1 = tools/synth.tcl $(B1_RTL_LIST) $(B1_RTL_SOURCES) $(SYNTH_SDC)
+ifdef stamp
+B1_SYNTH_INPUTS = $(call stamp,synth_b1)
+else
+B1_SYNTH_INPUTS = $(STAMP_FILES_synth_b1)
+endif
+
+$(B1_SYNTH_NETLIST): $(B1_SYNTH_INPUTS)
+	mkdir -p $(B1_SYNTH_DIR)
+	$(SYNTH) tools/synth.tcl out $(B1_SYNTH_DIR) files $(B1_RTL_LIST) sdc $(SYNTH_SDC) threads $(TOOL_THREADS) \
+	    $(SYNTH_OPTIONS) > $(B1_SYNTH_DIR)/synth.log 2>&1 || { tail -n 20 $(B1_SYNTH_DIR)/synth.log; exit 1; }
+	grep -h -e 'FLOW-04[0-2]' -e 'PROOF-001' $(B1_SYNTH_DIR)/synth.log
+
 # Equivalence of a netlist with the RTL
 # Once the scan chains are stitched, give EQUIV_REMOVE_PORTS=scan_out, and for a netlist with physical cells
 # EQUIV_IGNORED_CELLS='TAPCELL* FILLER* DECAP*'. Only exit code 0 of the checker passes.
