@@ -67,3 +67,44 @@ picture-b0: doc/placement_b0.png
 # netlist.
 signoff-b0: $(B0_RESULTS)/6_final.def $(B0_RESULTS)/6_final.gds $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.v
 	$(SIGNOFF) run $(B0_SIGNOFF_CONFIG) $(B0_SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/cxl_link_b0
+
+# B1 stepping: the counter freeze wired from B0's spare cells in metal only, and its sign-off
+#
+# The ECO reads B0's final database and writes B1's beside it. B1 keeps B0's constraints.
+
+B1_RESULTS ?= $(BUILD_DIR)/b1
+B1_START ?= $(B0_RESULTS)/6_final.odb
+B1_SDC ?= $(B0_SDC)
+B1_PATCH := eco/b1_patch.tsv
+B1_SIGNOFF_CONFIG := signoff/cxl_link_b1.toml
+B1_SIGNOFF_FLAGS ?= --record -j 8
+
+STAMP_FILES_b1 = eco/b1.tcl $(B1_PATCH) $(B1_SDC) $(FLOW_SETUP) flow/timing.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) \
+    $(call flow_hooks,wire_values.tcl)
+
+# ECO, final database, DEF, netlist, extracted parasitics and the lists of the change
+$(B1_RESULTS)/6_final.odb $(B1_RESULTS)/6_final.def $(B1_RESULTS)/6_final.v $(B1_RESULTS)/6_final.spef \
+        $(B1_RESULTS)/b1_spares.tsv $(B1_RESULTS)/b1_pins_moved.tsv &: $(B1_START) $(call stamp,b1)
+	@mkdir -p $(B1_RESULTS)
+	@rm -f $(B1_RESULTS)/6_final.* $(B1_RESULTS)/b1_*.tsv
+	B1_START=$(B1_START) B1_SDC=$(B1_SDC) B1_PATCH=$(B1_PATCH) FLOW_RESULTS=$(B1_RESULTS) $(PNR) -threads $(FLOW_THREADS) eco/b1.tcl \
+	    > $(B1_RESULTS)/b1.log 2>&1 || { tail -n 20 $(B1_RESULTS)/b1.log; exit 1; }
+	@for output in 6_final.odb 6_final.def 6_final.v 6_final.spef b1_spares.tsv b1_pins_moved.tsv; do \
+	    test -f $(B1_RESULTS)/$$output || { echo "eco/b1.tcl left no $$output"; exit 1; }; done
+	@grep -h -E '^(b0|b1): (slack|took|moved|[0-9])' $(B1_RESULTS)/b1.log
+
+# GDS, merged as A0's
+$(B1_RESULTS)/6_final.gds: $(B1_RESULTS)/6_final.def $(call stamp,gds)
+	@rm -f $@
+	$(KLAYOUT) -zz -r flow/gds.py -rd platform=$(FLOW_PLATFORM) -rd def_file=$(B1_RESULTS)/6_final.def -rd gds_file=$@ \
+	    > $(B1_RESULTS)/6_gds.log 2>&1 || { tail -n 20 $(B1_RESULTS)/6_gds.log; exit 1; }
+	@test -f $@
+
+.PHONY: b1 signoff-b1
+b1: $(B1_RESULTS)/6_final.gds $(B1_SYNTH_NETLIST)
+
+# Sign-off of B1 at its own limits
+# The frozen check compares B1 with B0's final DEF, and the equivalence check with B1's RTL,
+# resynthesized.
+signoff-b1: $(B1_RESULTS)/6_final.def $(B1_RESULTS)/6_final.gds $(B1_SYNTH_NETLIST) $(B0_RESULTS)/6_final.def
+	$(SIGNOFF) run $(B1_SIGNOFF_CONFIG) $(B1_SIGNOFF_FLAGS) --out $(BUILD_DIR)/signoff/cxl_link_b1
