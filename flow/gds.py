@@ -56,8 +56,11 @@ for cell in placeholders:
         cell.ghost_cell = False
         empty.append(cell.name)
 print("gds: %d cells from the libraries, %d without a layout: %s" % (len(filled), len(empty), " ".join(sorted(empty))))
-if any(not name.startswith("fakeram_") for name in empty):
-    sys.exit("gds: standard cells without a layout")
+missing = [name for name in sorted(empty) if not name.startswith("fakeram_")]
+if missing:
+    # KLayout exits with 0 on sys.exit() with a message, so the status is given as a number.
+    sys.stderr.write("gds: standard cells without a layout: %s\n" % " ".join(missing))
+    sys.exit(1)
 
 layout.write(out_path)
 print("gds: wrote %s" % out_path)
