@@ -53,6 +53,17 @@ check-b0: $(FLOW_RESULTS)/6_final.def $(B0_RESULTS)/6_final.def
 	    --a0-signoff $(A0_SIGNOFF_REPORT) --b0-signoff $(B0_SIGNOFF_REPORT) \
 	    --spare-mix $(B0_SPARE_MIX) --spare-clusters $(B0_SPARE_CLUSTERS)
 
+# B1 against B0: the spares taken, the pins and nets moved, and the layers whose shapes differ
+B1_RESULTS ?= $(BUILD_DIR)/b1
+B1_SIGNOFF_REPORT ?= $(BUILD_DIR)/signoff/cxl_link_b1/report.json
+
+.PHONY: check-b1
+check-b1: $(B0_RESULTS)/6_final.def $(B0_RESULTS)/6_final.gds $(B1_RESULTS)/6_final.def $(B1_RESULTS)/6_final.gds
+	$(PYTHON) scripts/check_b1.py --b0 $(B0_RESULTS)/6_final.def --b1 $(B1_RESULTS)/6_final.def \
+	    --b0-gds $(B0_RESULTS)/6_final.gds --b1-gds $(B1_RESULTS)/6_final.gds --platform $(FLOW_PLATFORM) \
+	    --b0-signoff $(B0_SIGNOFF_REPORT) --b1-signoff $(B1_SIGNOFF_REPORT) \
+	    --spares $(B1_RESULTS)/b1_spares.tsv --pins-moved $(B1_RESULTS)/b1_pins_moved.tsv
+
 # B0's scan shift, reset check and comparison, each run even when an earlier one fails
 # The ECO leaves the scan flops and their order alone, so B0's netlist is shifted along A0's chain file.
 B0_CHECKS := check-scan check-reset check-b0
@@ -66,6 +77,23 @@ checks-b0:
 	        || failed="$$failed $$check"; \
 	done; \
 	echo "failed B0 checks:$${failed:- none}"; \
+	test -z "$$failed"
+
+# B1's scan shift, reset check and comparison with B0, each run even when an earlier one fails
+# The metal-only change leaves the scan flops and their order alone, and its FREEZE register keeps
+# SE and SI tied, so B1's netlist is shifted along A0's chain file as well.
+B1_CHECKS_DIR := $(BUILD_DIR)/checks/b1
+B1_CHECKS := check-scan check-reset check-b1
+
+.PHONY: checks-b1
+checks-b1:
+	@failed=; \
+	for check in $(B1_CHECKS); do \
+	    echo "=== $$check (B1)"; \
+	    $(MAKE) --no-print-directory $$check CHECK_NETLIST=$(B1_RESULTS)/6_final.v CHECKS_DIR=$(B1_CHECKS_DIR) \
+	        || failed="$$failed $$check"; \
+	done; \
+	echo "failed B1 checks:$${failed:- none}"; \
 	test -z "$$failed"
 
 include tools/checks.mk
