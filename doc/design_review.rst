@@ -338,3 +338,127 @@ before the first layout with spares was built.
      - low
      - The net of cluster NN is ``spare_cNN_tie``.
      - ``make check-b0`` (``spare_pin_faults``)
+
+B1 findings
+-----------
+
+B1's counter freeze is a functional change after the RTL was frozen for A0.
+Its reason is in the specification ("B1 stepping"), and it is row F1. The plan
+of the metal-only change (``eco/b1_patch.tsv`` and ``eco/b1.tcl``) was read
+once by a review that had no part in it, given the interface description, the
+specification, the RTL change, B0's netlist and spare list, and the log of a
+trial run. That reading came after the script's first trial runs on the
+working build, not before its first layout as planned; the layout that was
+signed off was built after every finding below had been dealt with. The review
+checked the gates against the RTL by a random simulation of the register
+slave's netlist with the patch applied (three seeds, no mismatch, and five
+deliberately wrong patches caught) and found M1 to M13.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - F1
+     - Software reads the four counters one read at a time, so an error rate
+       taken from them is skewed by the traffic between the reads.
+     - medium
+     - B1 adds ``CONTROL.FREEZE`` at 0x04, which holds the counters, and ID
+       0x434C0101. A0 and B0 keep 0x04 reserved and ID 0x434C0100.
+     - B1 bench; B1's equivalence with its RTL in sign-off
+   * - M1
+     - Two new nets had swapped names: the ERROR-read term was called its
+       inverse.
+     - low
+     - Renamed (``b1_read_error``, ``b1_read_none``).
+     - ``eco/b1_patch.tsv``
+   * - M2
+     - The trial left about 40 pins over B0's 90 ps transition limit, on new
+       nets and on B0 nets that had grown, and the script did not fail.
+     - high
+     - M3 to M6, and the script now fails when a changed net passes 88.2 ps
+       on the router's extraction, or a pin misses a limit that B0 met.
+     - ECO log; sign-off's ``electrical``
+   * - M3
+     - The read decode tapped the AXI address input buffers at the north
+       pins, whose nets grew from 0.5 to 130 um.
+     - high
+     - It taps the buffered copies of address bits 2 and 3 near the register
+       slave, driven by a BUFx5 and a BUFx10.
+     - ECO log
+   * - M4
+     - The ``FREEZE`` flop's QN drove 63 um to three clusters at 166 ps.
+     - high
+     - The flop's own cluster's BUFx4 drives the read decode and the counters.
+     - ECO log
+   * - M5
+     - The counters' shared enable (a NAND2xp5 on 25 um to four AND2s), the
+       held strobe and the read-data gate's new input were over the limit.
+     - high
+     - A BUFx4 drives the enable and another the read-data gate; the strobe
+       and the register reset come from their buffered copies.
+     - ECO log
+   * - M6
+     - Cells were taken one by one from the nearest cluster of each kind, so
+       the ``FREEZE`` logic spread over three clusters, against the
+       specification's nearest cluster that holds the kinds needed.
+     - medium
+     - Cells are taken by group, each group from the nearest cluster that
+       holds all its kinds (write logic c40, read decode c15, read merge c16,
+       counters c09, c08, c15 and c10).
+     - ECO log
+   * - M7
+     - The whole ``reg_clk`` leaf that gains the ``FREEZE`` flop is routed
+       again (39 to 56 um of wire).
+     - low
+     - Kept: the router routes a changed net whole. The leaf's latency rises
+       about 1 ps and its worst hold at FF goes from 5.1 to 5.0 ps on the
+       router's extraction, both printed by the script.
+     - ECO log; sign-off's ``clocks`` and hold
+   * - M8
+     - The leaf is chosen by distance alone, and the log did not show its
+       load or hold.
+     - low
+     - The log prints every ``reg_clk`` leaf's latency, setup and hold in B0
+       and the chosen leaf's in B1.
+     - ECO log
+   * - M9
+     - Timing was read with the transition misses still in.
+     - medium
+     - Read again after M2 to M6: worst setup and hold equal B0's on the
+       router's extraction.
+     - ECO log; sign-off
+   * - M10
+     - In scan capture ``FREEZE`` is not 0 by itself: it is clocked in every
+       shift cycle from scan cells, and an unknown value there takes the
+       counters' 128 flops out of coverage.
+     - medium
+     - The specification now says how an ATPG tool sets it (a pattern with 1
+       in the register reset's flop) and what scan cannot cover.
+     - specification ("Outside the scan chains"); not run, since the project
+       has no ATPG flow
+   * - M11
+     - The reference names the register ``u_reg_block.freeze`` and the layout
+       a spare flop holding its complement; the frozen check's exception
+       names the flop by hand.
+     - medium
+     - Sign-off's equivalence is the judge. The exception names the one flop
+       that the ECO takes, and ``check-b1`` lists it.
+     - sign-off's ``equiv`` and ``frozen``
+   * - M12
+     - 49 nets were routed again whole, among them B0 nets that only gained a
+       load.
+     - low
+     - Buffered copies are tapped where they exist. The nets changed and the
+       masks that differ are listed by ``check-b1``.
+     - ``make check-b1``
+   * - M13
+     - Software that writes ``CONTROL`` on A0 or B0 gets no freeze, and
+       events while frozen are lost.
+     - low
+     - The integration notes tell software to read ``ID`` first.
+     - integration notes

@@ -823,30 +823,54 @@ because both clocks come from one source and share every other edge.
 Outside the scan chains
 ^^^^^^^^^^^^^^^^^^^^^^^
 
-The ``FREEZE`` register is a spare flop whose SE and SI stay tied low: joining
-it to a chain would move the scan input of an existing flop, a change to the
-chains that B0's scan shift check and the test program would then have to
-follow. It is therefore a non-scan flop. Its register reset clears it, so in
-scan test, after a register reset, ``FREEZE`` is 0 and the counters' clock
-gates see the same enables as in A0. The cost is test coverage: scan patterns
-can neither set ``FREEZE`` to 1 nor capture its next state, so the stuck-at
-faults of the change's own cells (the decode and hold logic in front of the
-register, the register, and the freeze input of each gating cell) are not
-covered by scan; they are covered only by a functional test through the
-AXI4-Lite port. The B1 ECO note gives their count.
+The ``FREEZE`` register is a spare flop whose SE and SI stay tied low. Joining
+it to a chain would move the scan input of an existing flop, and B0's chain
+file, its scan shift check and the test program would all have to follow. So
+it is a non-scan flop on the ``reg_clk`` tree. It is clocked in every shift
+cycle like the rest, and its next state comes from scan cells (the held
+address, strobe and data, and the register reset), so its value in a capture
+cycle is the one its D input had at the last shift edge. An ATPG tool that
+simulates the last shift cycle can set it: a pattern that loads 1 into the
+register reset's flop (``reg_rst``) makes ``FREEZE`` 0 at capture, and the
+counters' clock gates then see A0's enables. A tool that takes it as unknown
+loses the four counters' 128 flops and their increment logic as well.
+
+The cost is test coverage of the change itself. Scan can neither observe
+``FREEZE`` directly nor hold it at 1 through a capture, so the stuck-at faults
+of its next-state gates, of the register, and of the freeze inputs of the
+gating cells are left to a functional test through the AXI4-Lite port, which
+the B1 bench runs. The B1 ECO note counts them.
 
 The metal-only ECO
 ~~~~~~~~~~~~~~~~~~
 
 A script on B0's routed database (``make b1``) wires the change from spare
-cells alone, as the B0 section's metal-only procedure states: it takes each
-cell from the nearest cluster that holds the kind it needs, cuts the cell's
-inputs from the cluster's tie net, connects it, and routes again only the nets
-it changed. No cell is added, removed, resized or moved, fill included. The
-``FREEZE`` register's CLK joins the nearest leaf net of ``reg_clk``, which is
-then timed with the extra load. The script prints every spare taken (its
-cluster, its function and its nets) and every existing pin that it moves to
-another net, and writes both lists beside the database.
+cells alone, as the B0 section's metal-only procedure states. The change is a
+table (``eco/b1_patch.tsv``) of cells in groups: the write and hold logic of
+``FREEZE`` with its register, the read decode of ``ID`` and ``CONTROL``, the
+merge into read-data bit 0, and the counters' gating. Each group takes its
+cells from the nearest cluster that still holds all the kinds it needs,
+measured from the centre of the existing cells it connects to. The script cuts
+each cell's inputs from the cluster's tie net, connects it, moves the listed
+pins of existing cells to the new nets, and routes again only the nets it
+changed. No cell is added, removed, resized or moved, fill included, and the
+script checks that every cell of B0 has its master, place and orientation.
+The ``FREEZE`` register's CLK joins the nearest leaf net of ``reg_clk``, whose
+latency and slacks are printed before and after. The script prints every spare
+taken (its cluster, its function and its nets) and every existing pin that it
+moves to another net, and writes both lists beside the database.
+
+The gates tap buffered copies of the existing signals wherever one exists
+(the register reset, the held strobe, the read address bits), because a flop
+or an input buffer in the north margin would otherwise drive the extra 15 to
+20 um down to the clusters. The long nets of the change, from the ``FREEZE``
+register to the read decode and the counters, from the counters' shared enable
+to their four clock gates, and from the read merge to the read-data gate, are
+driven by the clusters' BUFx4 cells. ID and CONTROL join read-data bit 0 on
+the side of its gate away from the long address decode, so that the read
+path's worst slack stays as in B0. The script fails when a changed net's
+transition passes 88.2 ps (the limit less 2%) on the router's extraction after
+detailed routing, or when any pin misses a limit that it met in B0.
 
 B1's sign-off keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``,
 ``outline`` and ``clock_tree`` frozen against B0's routed result; the spare
