@@ -437,6 +437,12 @@ foreach record $taken {
     puts $report [join $record "\t"]
 }
 close $report
+set report [open $results/b1_nets.tsv w]
+puts $report "net\tstatus"
+foreach net $touched {
+    puts $report "[$net getName]\t[expr {[string match b1_* [$net getName]] ? {new} : {changed}}]"
+}
+close $report
 set report [open $results/b1_pins_moved.tsv w]
 puts $report "instance\tpin\told_net\tnew_net\tfunction"
 foreach record $moved {

@@ -84,12 +84,12 @@ STAMP_FILES_b1 = eco/b1.tcl $(B1_PATCH) $(B1_SDC) $(FLOW_SETUP) flow/timing.tcl 
 
 # ECO, final database, DEF, netlist, extracted parasitics and the lists of the change
 $(B1_RESULTS)/6_final.odb $(B1_RESULTS)/6_final.def $(B1_RESULTS)/6_final.v $(B1_RESULTS)/6_final.spef \
-        $(B1_RESULTS)/b1_spares.tsv $(B1_RESULTS)/b1_pins_moved.tsv &: $(B1_START) $(call stamp,b1)
+        $(B1_RESULTS)/b1_spares.tsv $(B1_RESULTS)/b1_pins_moved.tsv $(B1_RESULTS)/b1_nets.tsv &: $(B1_START) $(call stamp,b1)
 	@mkdir -p $(B1_RESULTS)
 	@rm -f $(B1_RESULTS)/6_final.* $(B1_RESULTS)/b1_*.tsv
 	B1_START=$(B1_START) B1_SDC=$(B1_SDC) B1_PATCH=$(B1_PATCH) FLOW_RESULTS=$(B1_RESULTS) $(PNR) -threads $(FLOW_THREADS) eco/b1.tcl \
 	    > $(B1_RESULTS)/b1.log 2>&1 || { tail -n 20 $(B1_RESULTS)/b1.log; exit 1; }
-	@for output in 6_final.odb 6_final.def 6_final.v 6_final.spef b1_spares.tsv b1_pins_moved.tsv; do \
+	@for output in 6_final.odb 6_final.def 6_final.v 6_final.spef b1_spares.tsv b1_pins_moved.tsv b1_nets.tsv; do \
 	    test -f $(B1_RESULTS)/$$output || { echo "eco/b1.tcl left no $$output"; exit 1; }; done
 	@grep -h -E '^(b0|b1): (slack|took|moved|[0-9])' $(B1_RESULTS)/b1.log
 
@@ -100,8 +100,31 @@ $(B1_RESULTS)/6_final.gds: $(B1_RESULTS)/6_final.def $(call stamp,gds)
 	    > $(B1_RESULTS)/6_gds.log 2>&1 || { tail -n 20 $(B1_RESULTS)/6_gds.log; exit 1; }
 	@test -f $@
 
-.PHONY: b1 signoff-b1
+# Placement pictures of B1: the whole block, and the part that holds the change
+B1_CHANGE_WINDOW := 60,140,150,190
+
+doc/placement_b1.png: $(B1_RESULTS)/6_final.def $(B1_RESULTS)/b1_spares.tsv $(B1_RESULTS)/b1_nets.tsv \
+        $(call stamp,placement_picture)
+	@rm -f $@
+	$(KLAYOUT) -zz -r flow/placement_picture.py -rd platform=$(FLOW_PLATFORM) -rd def_file=$(B1_RESULTS)/6_final.def \
+	    -rd spares_taken=$(B1_RESULTS)/b1_spares.tsv -rd changed_nets=$(B1_RESULTS)/b1_nets.tsv \
+	    -rd image_file=$@ -rd width=$(PICTURE_WIDTH) > $(B1_RESULTS)/placement_picture.log 2>&1 \
+	    || { tail -n 20 $(B1_RESULTS)/placement_picture.log; exit 1; }
+	@test -f $@
+
+doc/placement_b1_change.png: $(B1_RESULTS)/6_final.def $(B1_RESULTS)/b1_spares.tsv $(B1_RESULTS)/b1_nets.tsv \
+        $(call stamp,placement_picture)
+	@rm -f $@
+	$(KLAYOUT) -zz -r flow/placement_picture.py -rd platform=$(FLOW_PLATFORM) -rd def_file=$(B1_RESULTS)/6_final.def \
+	    -rd spares_taken=$(B1_RESULTS)/b1_spares.tsv -rd changed_nets=$(B1_RESULTS)/b1_nets.tsv \
+	    -rd window=$(B1_CHANGE_WINDOW) -rd image_file=$@ -rd width=$(PICTURE_WIDTH) \
+	    > $(B1_RESULTS)/placement_picture_change.log 2>&1 || { tail -n 20 $(B1_RESULTS)/placement_picture_change.log; exit 1; }
+	@test -f $@
+	@grep -h -e 'taken' -e 'changed nets' -e 'wrote' $(B1_RESULTS)/placement_picture_change.log
+
+.PHONY: b1 signoff-b1 picture-b1
 b1: $(B1_RESULTS)/6_final.gds $(B1_SYNTH_NETLIST)
+picture-b1: doc/placement_b1.png doc/placement_b1_change.png
 
 # Sign-off of B1 at its own limits
 # The frozen check compares B1 with B0's final DEF, and the equivalence check with B1's RTL,

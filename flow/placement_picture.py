@@ -1,5 +1,6 @@
 # Placement picture of a final layout, with cells coloured by kind and spare clusters boxed
 # klayout -zz -r flow/placement_picture.py -rd platform=PLATFORM -rd def_file=FINAL.def -rd image_file=OUT.png -rd width=900
+# For a metal-only change also: -rd spares_taken=SPARES.tsv -rd changed_nets=NETS.tsv, and -rd window=X0,Y0,X1,Y1 (um)
 
 import collections
 import os
@@ -12,12 +13,32 @@ platform_dir = platform  # noqa: F821 (given by -rd)
 def_path = def_file  # noqa: F821
 out_path = image_file  # noqa: F821
 image_width = int(width)  # noqa: F821
+taken_path = globals().get("spares_taken", "")
+nets_path = globals().get("changed_nets", "")
+window = globals().get("window", "")
 
 
 def fail(message):
     # KLayout exits with 0 on sys.exit() with a message, so the status is given as a number.
     sys.stderr.write("placement_picture: %s\n" % message)
     sys.exit(1)
+
+
+def first_column(path, header):
+    names = []
+    with open(path) as table:
+        if table.readline().split("\t")[0].strip() != header:
+            fail("%s does not start with a %s column" % (path, header))
+        for line in table:
+            if line.strip():
+                names.append(line.split("\t")[0].strip().replace("\\", ""))
+    if not names:
+        fail("%s lists nothing" % path)
+    return names
+
+
+taken = set(first_column(taken_path, "instance")) if taken_path else set()
+changed = set(first_column(nets_path, "net")) if nets_path else set()
 
 
 # Cell sizes from the LEFs
@@ -53,6 +74,8 @@ if not sizes:
 die = None
 regions = {}
 components = []
+wiring = {}
+wanted = False
 dbu = None
 component_pattern = re.compile(
     r"-\s+(\S+)\s+(\S+)\s.*\+\s*(?:PLACED|FIXED|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)")
@@ -70,19 +93,34 @@ with open(def_path) as design:
             elif words[0] == "DIEAREA":
                 numbers = [int(value) for value in re.findall(r"-?\d+", line)]
                 die = numbers[:4]
-            elif words[0] in ("REGIONS", "COMPONENTS"):
+            elif words[0] in ("REGIONS", "COMPONENTS") or (words[0] == "NETS" and changed):
                 section = words[0]
             continue
         if words[0] == "END" and words[1:2] == [section]:
-            if section == "COMPONENTS":
+            if section == "COMPONENTS" and not changed:
                 break
             section = None
             continue
+        if section is None and words[0] == "NETS":
+            section = "NETS"
+            continue
+        if section == "NETS":
+            # Only the changed nets are read whole; the rest of the section is skipped line by line.
+            if not statement and words[0] == "-":
+                wanted = words[1].replace("\\", "") in changed
+            if not wanted:
+                statement = "-" if not line.rstrip().endswith(";") else ""
+                continue
         statement += line
         if not line.rstrip().endswith(";"):
             continue
         text = " ".join(statement.split())
         statement = ""
+        if section == "NETS":
+            name = text.split()[1].replace("\\", "")
+            if name in changed:
+                wiring[name] = text
+            continue
         if section == "REGIONS":
             match = region_pattern.match(text)
             if not match:
@@ -99,6 +137,9 @@ with open(def_path) as design:
         components.append((name.replace("\\", ""), master, int(x), int(y), orient))
 if dbu is None or die is None or not components:
     fail("no units, die area or components in %s" % def_path)
+missing = changed - set(wiring)
+if missing:
+    fail("nets not in %s: %s" % (def_path, " ".join(sorted(missing))))
 
 # Kinds, by instance and master name
 spare_pattern = re.compile(r"spare_c(\d\d)_\w+_\d+$")
@@ -108,6 +149,8 @@ hold_pattern = re.compile(r"hold\d+$")
 def kind_of(name, master):
     if master in blocks:
         return "macro"
+    if name in taken:
+        return "taken"
     if spare_pattern.match(name):
         return "spare"
     if name.startswith(("clkbuf", "sram_clock_buffer")) or master.startswith("ICG"):
@@ -134,12 +177,13 @@ kinds = [
     ("tie", "#8c564b", "tie cells"),
     ("clock", "#1a9a3a", "clock tree, ICGs"),
     ("spare", "#e0007a", "spare cells"),
+    ("taken", "#00a651", "spares taken into use"),
 ]
 
 layout = pya.Layout()
 layout.dbu = 1.0 / dbu
 top = layout.create_cell("placement")
-layer_names = [kind for kind, _, _ in kinds] + ["macro", "region", "cluster", "cluster_label", "die", "legend"]
+layer_names = [kind for kind, _, _ in kinds] + ["macro", "region", "cluster", "cluster_label", "die", "legend", "wire"]
 layers = {name: layout.layer(index + 1, 0, name) for index, name in enumerate(layer_names)}
 
 # Cell boxes
@@ -157,20 +201,30 @@ for name, master, x, y, orient in components:
         cell_width, cell_height = cell_height, cell_width
     box = pya.Box(x, y, x + cell_width, y + cell_height)
     top.shapes(layers[kind]).insert(box)
-    if kind == "spare":
+    if kind in ("spare", "taken"):
         cluster = spare_pattern.match(name).group(1)
         clusters[cluster] += box
 
 for kind in [kind for kind, _, _ in kinds] + ["macro", "physical"]:
     print("placement_picture: %-8s %d" % (kind, counts[kind]))
 print("placement_picture: %d spare clusters" % len(clusters))
+if taken and counts["taken"] != len(taken):
+    fail("%d of the %d spares taken are in the DEF" % (counts["taken"], len(taken)))
 if counts["macro"] == 0 or counts["flop"] == 0:
     fail("no macros or no flip-flops found")
 
+# Picture area: the die, or a window of it in um, with lettering scaled to the area
+scale = 1.0
+if window:
+    window_corners = [float(value) for value in window.split(",")]
+    if len(window_corners) != 4 or window_corners[2] <= window_corners[0] or window_corners[3] <= window_corners[1]:
+        fail("window wants X0,Y0,X1,Y1")
+    scale = (window_corners[2] - window_corners[0]) * dbu / (die[2] - die[0])
+
 # Spare clusters, boxed and numbered
 # Labels are drawn as polygons, because the view's own fonts do not scale with the picture.
-margin = round(2.0 * dbu)
-label_size = round(5.0 * dbu)
+margin = round(2.0 * scale * dbu)
+label_size = round(5.0 * scale * dbu)
 font = pya.TextGenerator.default_generator()
 
 
@@ -184,6 +238,31 @@ for cluster, box in sorted(clusters.items()):
     top.shapes(layers["cluster"]).insert(frame)
     top.shapes(layers["cluster_label"]).insert(lettering(cluster, frame.right + margin // 2, frame.top - label_size))
 
+# Wires of the changed nets, as drawn by the router
+# Each routed piece is a layer and a list of points, where * repeats the coordinate before it.
+wire_width = round(0.5 * scale * dbu) if window else round(0.6 * dbu)
+point_pattern = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
+segments = 0
+for name, text in sorted(wiring.items()):
+    pieces = re.split(r"\+ (?:ROUTED|FIXED|COVER|NOSHIELD)\s|\sNEW\s", text)[1:]
+    if not pieces:
+        fail("net %s has no wires" % name)
+    for piece in pieces:
+        points = []
+        last = None
+        for x, y in point_pattern.findall(piece):
+            x = last[0] if x == "*" else int(x)
+            y = last[1] if y == "*" else int(y)
+            last = (x, y)
+            points.append(pya.Point(x, y))
+        if len(points) >= 2:
+            top.shapes(layers["wire"]).insert(pya.Path(points, wire_width))
+            segments += 1
+        elif points:
+            top.shapes(layers["wire"]).insert(pya.Box(points[0], points[0]).enlarged(wire_width, wire_width))
+if changed:
+    print("placement_picture: %d changed nets, %d wire pieces" % (len(wiring), segments))
+
 # Port rows and die outline
 if not regions:
     fail("no port row region in %s" % def_path)
@@ -193,17 +272,25 @@ for name, boxes in regions.items():
 die_box = pya.Box(*die)
 top.shapes(layers["die"]).insert(die_box)
 
-# Legend to the right of the die
-legend_x = die_box.right + round(8.0 * dbu)
-swatch = round(7.0 * dbu)
-step = round(12.0 * dbu)
+# Legend to the right of the picture area
+frame_box = die_box
+if window:
+    frame_box = pya.Box(*[round(value * dbu) for value in window_corners])
+legend_x = frame_box.right + round(8.0 * scale * dbu)
+swatch = round(7.0 * scale * dbu)
+step = round(12.0 * scale * dbu)
 legend_right = legend_x
-entries = [(kind, label) for kind, _, label in reversed(kinds)] + [
+entries = [(kind, label) for kind, _, label in reversed(kinds) if kind != "taken" or taken] + [
     ("cluster", "spare cluster"), ("macro", "macros"), ("region", "port rows")]
+if changed:
+    entries.insert(0, ("wire", "wires of the change"))
+# A window leaves the legend to the picture of the whole block.
+if window:
+    entries = []
 for index, (kind, label) in enumerate(entries):
-    y = die_box.top - swatch - index * step
+    y = frame_box.top - swatch - index * step
     top.shapes(layers[kind]).insert(pya.Box(legend_x, y, legend_x + swatch, y + swatch))
-    text = lettering(label, legend_x + swatch + round(2.5 * dbu), y + swatch // 8)
+    text = lettering(label, legend_x + swatch + round(2.5 * scale * dbu), y + swatch // 8)
     top.shapes(layers["legend"]).insert(text)
     legend_right = max(legend_right, text.bbox().right + margin)
 
@@ -233,12 +320,15 @@ show("die", "#000000", "#000000", 1)
 show("macro", "#ececec", "#303030", 0, 2)
 show("region", "#fff3b0", "#b08000", 0, 2)
 for kind, colour, _ in kinds:
-    show(kind, colour, colour, 0, 3 if kind == "spare" else 1)
+    show(kind, colour, colour, 0, 3 if kind in ("spare", "taken") else 1)
 show("cluster", "#e0007a", "#e0007a", 1, 2)
 show("cluster_label", "#e0007a", "#e0007a", 0)
+show("wire", "#0050ff", "#0050ff", 0, 2)
 show("legend", "#000000", "#000000", 0)
 
 area = pya.DBox(die_box.left / dbu - 2.0, die_box.bottom / dbu - 2.0, legend_right / dbu, die_box.top / dbu + 2.0)
+if window:
+    area = pya.DBox(frame_box.left / dbu, frame_box.bottom / dbu, frame_box.right / dbu, frame_box.top / dbu)
 image_height = round(image_width * area.height() / area.width())
 view.save_image_with_options(out_path, image_width, image_height, 0, 1, 0, area, False)
 print("placement_picture: wrote %s (%d x %d)" % (out_path, image_width, image_height))
