@@ -66,7 +66,8 @@ $(FLOW_RESULTS)/3_place.v: $(FLOW_RESULTS)/3_place.odb flow/netlist.tcl
 	FLOW_STAGE=3_place $(PNR) -threads $(FLOW_THREADS) flow/netlist.tcl > $(FLOW_RESULTS)/3_place_netlist.log 2>&1 \
 	    || { tail -n 20 $(FLOW_RESULTS)/3_place_netlist.log; exit 1; }
 
-# Full sign-off of the routed block, the project's own checks, then the B0 ECO, its sign-off and its own checks
+# Full sign-off of the routed block and the project's own checks, then each ECO with its sign-off
+# and its own checks (B0, then B1 on B0's base layers)
 # Each runs even when an earlier one fails, and any failure fails the target. The runs' figures go
 # to runs/signoff.csv.
 SIGNOFF_FLAGS ?= --record -j 8
@@ -77,11 +78,17 @@ signoff: $(FLOW_RESULTS)/6_final.def $(FLOW_RESULTS)/6_final.gds $(SYNTH_NETLIST
 	$(MAKE) --no-print-directory checks || status=1; \
 	$(MAKE) --no-print-directory signoff-b0 || status=1; \
 	$(MAKE) --no-print-directory checks-b0 || status=1; \
+	$(MAKE) --no-print-directory signoff-b1 || status=1; \
+	$(MAKE) --no-print-directory checks-b1 || status=1; \
 	exit $$status
 
-# Release: the sign-off above, the hand-off views with their checks and read-back, then both
+# Release: the sign-off above, the hand-off views with their checks and read-back, then the three
 # revisions judged at the release bars on the same build, side by side
-RELEASE_THREADS ?= 6
+# Three runs at 4 threads take 12 of the machine's 15 cores. One full run of this block is taken
+# to need 10 to 15 GB, since no run has recorded its peak, so the three fit in 47 GB. Fewer
+# threads a run also keep fewer of its tools in memory at once.
+RELEASE_THREADS ?= 4
+RELEASE_RUNS := a0:$(SIGNOFF_CONFIG) b0:$(B0_SIGNOFF_CONFIG) b1:$(B1_SIGNOFF_CONFIG)
 .PHONY: release
 release:
 	@status=0; \
@@ -90,13 +97,14 @@ release:
 	$(MAKE) --no-print-directory check-views || status=1; \
 	$(MAKE) --no-print-directory readback || status=1; \
 	mkdir -p $(BUILD_DIR)/signoff; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --release -j $(RELEASE_THREADS) --out $(BUILD_DIR)/signoff/release-a0 \
-	    > $(BUILD_DIR)/signoff/release-a0.log 2>&1 & a0=$$!; \
-	$(SIGNOFF) run $(B0_SIGNOFF_CONFIG) --release -j $(RELEASE_THREADS) --out $(BUILD_DIR)/signoff/release-b0 \
-	    > $(BUILD_DIR)/signoff/release-b0.log 2>&1 & b0=$$!; \
-	wait $$a0 || status=1; \
-	wait $$b0 || status=1; \
-	tail -n 1 $(BUILD_DIR)/signoff/release-a0.log $(BUILD_DIR)/signoff/release-b0.log; \
+	runs=; \
+	for run in $(RELEASE_RUNS); do \
+	    revision=$${run%%:*}; \
+	    $(SIGNOFF) run $${run#*:} --release -j $(RELEASE_THREADS) --out $(BUILD_DIR)/signoff/release-$$revision \
+	        > $(BUILD_DIR)/signoff/release-$$revision.log 2>&1 & runs="$$runs $$!"; \
+	done; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	for run in $(RELEASE_RUNS); do tail -n 1 $(BUILD_DIR)/signoff/release-$${run%%:*}.log; done; \
 	exit $$status
 
 # Equivalence of the placed netlist, with the scan chains stitched, against the RTL

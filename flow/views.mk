@@ -1,25 +1,39 @@
-# Hand-off views of both revisions
+# Hand-off views of every revision
 #
 # Each revision gets a folder under build/views, listed with checksums in its manifest. The small
 # summaries also go to views/ in the checkout. tools/views.mk holds the rules that run the router.
 
 VIEWS_DIR ?= $(BUILD_DIR)/views
 VIEWS_COMMITTED ?= views
-VIEW_REVISIONS := a0 b0
+VIEW_REVISIONS := a0 b0 b1
 VIEW_MODES := func shift
 VIEW_MODEL_CORNERS := ss ff
 VIEW_SPEF_CORNERS := ss ff tt
 STAMP_FILES_views = flow/views.tcl $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(B0_SDC)
 STAMP_FILES_view_reports = scripts/view_reports.py scripts/view_manifest.py
 
+# B1 keeps B0's constraints. Pins and outline are frozen, so each revision's abstract and pin
+# order must equal those of the revision it was made from.
 view_results_a0 = $(FLOW_RESULTS)
 view_results_b0 = $(B0_RESULTS)
+view_results_b1 = $(B1_RESULTS)
 view_extra_sdc_a0 =
 view_extra_sdc_b0 = $(B0_SDC)
+view_extra_sdc_b1 = $(B0_SDC)
 view_signoff_a0 = $(BUILD_DIR)/signoff/cxl_link
 view_signoff_b0 = $(BUILD_DIR)/signoff/cxl_link_b0
-view_documents_a0 =
-view_documents_b0 = doc/eco_b0.rst $(B0_RESULTS)/b0_cells.tsv
+view_signoff_b1 = $(BUILD_DIR)/signoff/cxl_link_b1
+view_reference_b0 = a0
+view_reference_b1 = b0
+
+# Documents come from the checkout, lists from the revision's results
+view_notes_a0 =
+view_notes_b0 = doc/eco_b0.rst
+view_notes_b1 = doc/eco_b1.rst
+view_lists_a0 =
+view_lists_b0 = $(B0_RESULTS)/b0_cells.tsv
+view_lists_b1 = $(B1_RESULTS)/b1_spares.tsv $(B1_RESULTS)/b1_pins_moved.tsv
+view_documents = $(view_notes_$(1)) $(view_lists_$(1))
 
 view_upper = $(subst ss,SS,$(subst ff,FF,$(subst tt,TT,$(1))))
 view_mode = $(word 1,$(subst _, ,$(1)))
@@ -37,7 +51,7 @@ $(1)_VIEW_MODELS := $(foreach corner,$(VIEW_MODEL_CORNERS),$(VIEWS_DIR)/$(1)/cxl
 $(1)_VIEW_SPEF := $(foreach corner,$(VIEW_SPEF_CORNERS),$(VIEWS_DIR)/$(1)/cxl_link_$(corner).spef)
 $(1)_VIEW_COPIES := $(addprefix $(VIEWS_DIR)/$(1)/cxl_link,.gds .def .v)
 $(1)_VIEW_REPORTS := $(addprefix $(VIEWS_DIR)/$(1)/,cxl_link_timing.rpt cxl_link_timing_summary.rpt cxl_link_ir.rpt)
-$(1)_VIEW_DOCUMENTS := $(addprefix $(VIEWS_DIR)/$(1)/,$(notdir $(view_documents_$(1))))
+$(1)_VIEW_DOCUMENTS := $(addprefix $(VIEWS_DIR)/$(1)/,$(notdir $(call view_documents,$(1))))
 $(1)_VIEW_FILES := $$($(1)_VIEW_ABSTRACT) $$($(1)_VIEW_SDC) $$($(1)_VIEW_MODELS) $$($(1)_VIEW_SPEF) \
     $$($(1)_VIEW_COPIES) $$($(1)_VIEW_REPORTS) $$($(1)_VIEW_DOCUMENTS)
 $(1)_VIEW_SIGNOFF := $(addprefix $(view_signoff_$(1))/,$(VIEW_SIGNOFF_REPORTS))
@@ -80,12 +94,17 @@ $$($(1)_VIEW_REPORTS) &: $$($(1)_VIEW_SIGNOFF) $(view_results_$(1))/6_final.def 
 $$($(1)_VIEW_SIGNOFF):
 	@echo "views: $$@ is missing; run the full sign-off of $(1) first"; exit 1
 
-$(if $(view_documents_$(1)),$$($(1)_VIEW_DOCUMENTS): $(VIEWS_DIR)/$(1)/%: $(view_documents_$(1))
+# Each document is compared by content on every run, not by date, so that a folder kept from
+# another commit takes the checkout's own version.
+$(if $(call view_documents,$(1)),$$($(1)_VIEW_DOCUMENTS): $(VIEWS_DIR)/$(1)/%: $(call view_documents,$(1)) FORCE
 	@mkdir -p $$(@D)
-	cp $$(filter %/$$*,$$^) $$@)
+	@cmp -s $$(filter %/$$*,$$^) $$@ || { echo "cp $$(filter %/$$*,$$^) $$@"; cp $$(filter %/$$*,$$^) $$@; })
 
-$(VIEWS_DIR)/$(1)/cxl_link.manifest: $$($(1)_VIEW_FILES) $(call stamp,view_reports)
-	$(PYTHON) scripts/view_manifest.py --revision $(1) --out $$@ $$($(1)_VIEW_FILES)
+# The manifest names the commit that the folder was written from, and is written again when the
+# checkout moves to another commit.
+$(VIEWS_DIR)/$(1)/cxl_link.manifest: $$($(1)_VIEW_FILES) $(call stamp,view_reports) $(VIEW_COMMIT)
+	$(PYTHON) scripts/view_manifest.py --revision $(1) $(addprefix --document ,$(view_notes_$(1))) \
+	    --out $$@ $$($(1)_VIEW_FILES)
 
 $(VIEWS_COMMITTED)/$(1)/%: $(VIEWS_DIR)/$(1)/%
 	@mkdir -p $$(@D)
@@ -95,16 +114,32 @@ $(VIEWS_COMMITTED)/$(1)/%: $(VIEWS_DIR)/$(1)/%
 views-$(1): $(VIEWS_DIR)/$(1)/cxl_link.manifest $$($(1)_VIEW_COMMITTED)
 endef
 
+# Commit of the checkout
+VIEW_COMMIT := $(STAMPS)/views_commit.txt
+
+$(VIEW_COMMIT): FORCE
+	@mkdir -p $(@D)
+	@git rev-parse HEAD > $@.new 2> /dev/null || echo none > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
 $(foreach revision,$(VIEW_REVISIONS),$(eval $(call view_rules,$(revision))))
 
 .PHONY: views
 views: $(addprefix views-,$(VIEW_REVISIONS))
 
-# Frozen pins and outline: B0's abstract and pin order must equal A0's, and each manifest must
-# match its folder.
+# Each folder against its manifest and the documents of the manifest's commit, and each
+# revision's abstract and pin order against those of the revision it was made from. Every folder
+# is checked even when an earlier one fails.
 .PHONY: check-views
 check-views:
-	$(PYTHON) scripts/check_views.py --reference $(VIEWS_DIR)/a0 --revision $(VIEWS_DIR)/b0
+	@failed=; \
+	for pair in $(foreach revision,$(VIEW_REVISIONS),$(revision):$(view_reference_$(revision))); do \
+	    revision=$${pair%%:*}; reference=$${pair#*:}; \
+	    $(PYTHON) scripts/check_views.py --revision $(VIEWS_DIR)/$$revision \
+	        $${reference:+--reference $(VIEWS_DIR)/$$reference} || failed="$$failed $$revision"; \
+	done; \
+	echo "views failed:$${failed:- none}"; \
+	test -z "$$failed"
 
 # Read-back at the next level
 # The block is timed flat from its netlist and extraction twice, under its own SDC and under the
