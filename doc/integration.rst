@@ -140,11 +140,15 @@ kept as ``views/a0/cxl_link.pins.tsv`` and ``views/b0/cxl_link.pins.tsv``.
 Hand-off views
 --------------
 
-``make views`` writes one folder for each revision, ``build/views/a0`` and
-``build/views/b0``. Each is listed in its ``cxl_link.manifest`` with the size
-and sha256 of every file, and ``make check-views`` checks both folders against
-their manifests and B0's abstract and pin order against A0's. A full run takes
-about a minute.
+``make views`` writes one folder for each revision, ``build/views/a0``,
+``build/views/b0`` and ``build/views/b1``. Each is listed in its
+``cxl_link.manifest`` with the size and sha256 of every file, the commit that
+the folder was written from, and the documents it carries. ``make
+check-views`` checks every folder against its manifest and against the
+documents of that commit, and B0's abstract and pin order against A0's and
+B1's against B0's. It fails a folder written from another commit than the
+checkout's, so a release's folders carry the release commit's notes. A full
+run takes about a minute.
 
 ============================================= ===================================================
 file                                          contents
@@ -163,6 +167,9 @@ file                                          contents
 ``cxl_link_ir.rpt``                           static drop of each rail, the worst instances and
                                               the power analysed
 ``eco_b0.rst``, ``b0_cells.tsv``              B0 only: the ECO note and the touched cells
+``eco_b1.rst``, ``b1_spares.tsv``,            B1 only: the ECO note, the spares taken into use and
+``b1_pins_moved.tsv``                         the existing pins moved to other nets
+``cxl_link.manifest``                         commit, documents, and size and sha256 of each file
 ============================================= ===================================================
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a revision
@@ -212,6 +219,39 @@ them. The specification gives the mix and the placement rule, and
 ``build/b0/b0_spares.tsv`` lists every spare with its place. A fix that uses
 them changes only metal and vias, and the chip then takes B0's new GDS,
 netlist and SPEF with the same LEF and pin order.
+
+B1
+--
+
+B1 is the first metal revision of B0's base layers (see its ECO note). It
+takes 25 of B0's spare cells, in metal and vias only, for one functional
+change: ``CONTROL`` at 0x04, whose bit ``FREEZE`` holds the four event
+counters so that software reads them from one instant. The cells, pins,
+outline, clock tree and macros are B0's, so the LEF and pin order are the same
+files, and B1 keeps B0's constraints. The chip takes B1's GDS, netlist, SPEF
+and models with B0's LEF. Twelve masks change: V1 to V6 and M2 to M7.
+
+============================== ======================== ========================
+item                           B0                       B1
+============================== ======================== ========================
+``ID``                         0x434C0100               0x434C0101
+``CONTROL`` (0x04)             reserved, reads 0        bit 0 ``FREEZE``
+worst setup slack, SS          70.6 ps                  70.4 ps
+worst hold slack, FF           3.2 ps                   3.2 ps
+cells                          B0's final database      B0's, 25 spares in use
+static drop, worst rail        1.69%                    1.69%
+============================== ======================== ========================
+
+Software that uses ``FREEZE`` must first read ``ID``: A0 and B0 ignore a write
+to 0x04, so the counters would go on counting there. Events that occur while
+``FREEZE`` is 1 are lost, not counted later. A register reset clears
+``FREEZE``, and a link reset clears the counters even while they are frozen.
+
+The ``FREEZE`` register is a non-scan flop on the ``reg_clk`` tree. It is
+clocked during shift, so a test program that needs the counters' clock gates
+in their A0 state at capture keeps 1 in the register reset's scan flop
+(``reg_rst``) during the last shift cycle, as the specification ("Outside the
+scan chains") explains.
 
 Reading the views back
 ----------------------

@@ -830,9 +830,9 @@ it is a non-scan flop on the ``reg_clk`` tree. It is clocked in every shift
 cycle like the rest, and its next state comes from scan cells (the held
 address, strobe and data, and the register reset), so its value in a capture
 cycle is the one its D input had at the last shift edge. An ATPG tool that
-simulates the last shift cycle can set it: a pattern that loads 1 into the
-register reset's flop (``reg_rst``) makes ``FREEZE`` 0 at capture, and the
-counters' clock gates then see A0's enables. A tool that takes it as unknown
+simulates the last shift cycle can set it: a pattern whose register reset
+flop (``reg_rst``) holds 1 in the last shift cycle makes ``FREEZE`` 0 for the
+capture, and the counters' clock gates then see A0's enables. A tool that takes it as unknown
 loses the four counters' 128 flops and their increment logic as well.
 
 The cost is test coverage of the change itself. Scan can neither observe

@@ -781,6 +781,345 @@ better in the wrapper, which the old tolerance would have passed. The 15 ps
 run used ``READBACK_MODELS`` and a read-back folder of its own, so the good
 views were not touched. Only the SS model was changed, and the FF runs passed.
 
+B1's bench
+----------
+
+B1 adds ``CONTROL`` at 0x04 with one bit, ``FREEZE``, which holds
+``TX_FLITS``, ``RX_FLITS``, ``CRC_ERRORS`` and ``REPLAYS`` while it is 1, and
+changes ``ID`` to 0x434C0101. The testbench follows the RTL and takes the B1
+behaviour under the define ``BULLDOG_LL_B1``, which ``design_b1.json`` passes
+to it. Without the define the bench is A0's, with 0x04 reserved, reading 0
+and ignoring writes, and it is used unchanged for A0 and B0.
+
+B1's runs
+~~~~~~~~~
+
+``design_b1.json`` lists the same twelve runs as ``design.json``, except that
+``test=crc_errors +seed=1`` becomes ``test=freeze +seed=1``. The freeze run
+first does everything that ``test=crc_errors`` does, with the same seed, and
+then goes on with the freeze parts, so B1 keeps the coverage of the CRC run
+without a thirteenth run. Every run reads ``ID`` at bring-up, in the first
+cycle after the register reset, and in B1 it must be 0x434C0101.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - run and part
+     - what it checks in B1
+   * - every run, bring-up
+     - ``ID`` reads 0x434C0101.
+   * - ``test=registers``, in traffic
+     - ``CONTROL`` reads 0 after reset. Writes that must leave ``FREEZE`` at
+       0 go to 0x04 in traffic: bit 0 clear, and bit 0 set with
+       ``axi_wstrb[0]`` low, with address and data together, address first
+       and data first. Misaligned writes of all ones to 0x05 and 0x07 get
+       SLVERR and leave ``CONTROL`` at 0. ``CONTROL`` is written 0x00111110
+       before the register reset in mid-traffic, so that no event is lost
+       there.
+   * - ``test=registers``, at an idle link
+     - After the run's last drain, where no event can be lost: all ones
+       reads 0x00000001, a write of 0 with ``axi_wstrb[0]`` low leaves 1, a
+       write to ``REPLAY_LIMIT`` and a misaligned write to 0x06 leave it,
+       byte 0 alone clears and sets it, in every order of address and data.
+       For these writes the register master drives the inverse of address,
+       data and strobes once their channel is taken. A register reset alone
+       then returns ``CONTROL`` to 0, and the counters must still equal the
+       bench's own counts.
+   * - ``test=freeze``, in traffic
+     - Traffic in both directions, with 10% of the far side's flits damaged
+       and a flit of the block rejected every 150 cycles, which it replays.
+       ``FREEZE`` is set. Each counter must stop at a value that the bench's
+       own count took within 12 ``clk`` cycles of the write's edge, and four
+       reads over 1,200 cycles must give exactly that value. ``FREEZE`` is
+       cleared, and after a drain each counter must equal its frozen value
+       plus what the bench counted after the clearing edge, within the same
+       window.
+   * - ``test=freeze``, link reset
+     - ``FREEZE`` is set in traffic and the link is reset. ``CONTROL`` must
+       still read 1, and all four counters must read 0 after 900 cycles of
+       traffic with errors and replays, and after the drain. ``FREEZE`` is
+       cleared at the idle link, and the counters must then equal exactly
+       what the bench counts in the traffic that follows.
+   * - ``test=freeze``, register reset
+     - ``FREEZE`` is set in traffic, then the link is drained. A register
+       reset alone at the idle link must clear ``FREEZE`` and leave the
+       counters at their frozen values, which then count exactly what
+       follows.
+
+``REPLAYS`` is held to the same bounds as in the other runs. A replay that
+the bench cannot see on ``am_tx`` may still count, so the count may exceed
+the replays seen by up to the far side's requests since the base. The hold
+checks are exact for all four counters.
+
+The freeze part of the freeze run counted, in the function run below (``fn``), 290
+new flits sent, 267 flits received, 29 CRC failures and 8 replays while
+``FREEZE`` was 1, and 203, 195, 14 and 6 after the link reset while it was
+still 1. At the setting edge of cycle 3434 the counters stopped at
+``TX_FLITS`` 725 (bench 721 to 727 across the window), ``RX_FLITS`` 553 (551
+to 557), ``CRC_ERRORS`` 94 and ``REPLAYS`` 2.
+
+B1's checks seen to fail
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each new check was seen to fail on a scratch change to a copy of ``rtl/``
+outside the checkout. Every copy was built with the final bench and the
+define, and all twelve runs of ``design_b1.json`` were run against it::
+
+   verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps -j 4 \
+       +define+BULLDOG_LL_B1 --top-module cxl_link_tb \
+       scratch/rtl/crc_pkg.sv ... scratch/rtl/cxl_link.sv \
+       tb/fakeram_256x128.sv ... tb/cxl_link_tb.sv
+   obj_dir/Vcxl_link_tb +test=freeze +seed=1 +period_ns=0.888889
+
+The source files are those of ``design_b1.json`` in its order, the C++ was
+compiled at -O0 to save build time, and each run is started from the
+repository's root.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 18 52
+
+   * - scratch change
+     - failing runs
+     - first failure
+   * - ``ID_VALUE`` left at 0x434C0100 under the define
+     - all twelve
+     - ``registers: ID reads 434c0100 (00) after reset``
+   * - ``FREEZE`` written whatever ``held_strobe[0]`` is
+     - ``registers``
+     - ``registers: 04 reads 00000001, expected 00000000 (mask ffffffff,
+       cycle 284)``
+   * - ``FREEZE`` does not hold ``TX_FLITS`` (gate enable of counter 0
+       without it)
+     - ``freeze``
+     - ``freeze: TX_FLITS frozen at 733, bench counts 721 to 727 around the
+       write's edge``
+   * - ``FREEZE`` does not hold ``CRC_ERRORS`` (counter 2)
+     - ``freeze``
+     - ``freeze: CRC_ERRORS reads 99 while frozen, expected 94 (cycle
+       3826)``
+   * - ``FREEZE`` without its register reset
+     - ``registers``, ``freeze``
+     - ``registers: 04 reads 00000001, expected 00000000 (mask ffffffff,
+       cycle 1386)``
+   * - link reset no longer clears a frozen counter (enable
+       ``(event | rst) & ~freeze``)
+     - ``freeze``
+     - ``freeze: TX_FLITS reads 888 after a link reset while frozen,
+       expected 0 (cycle 6934)``
+   * - ``CONTROL`` reads ``FREEZE`` in all 32 bits
+     - ``registers``, ``freeze``
+     - ``registers: 04 reads ffffffff, expected 00000001 (mask ffffffff,
+       cycle 1222)``
+   * - ``CONTROL`` written by a misaligned address (``write_aligned``
+       dropped from its decode)
+     - ``registers``
+     - ``registers: 04 reads 00000001, expected 00000000 (mask ffffffff,
+       cycle 592)``
+   * - ``FREEZE`` also cleared by the link reset
+     - ``freeze``
+     - ``registers: 04 reads 00000000, expected 00000001 (mask ffffffff,
+       cycle 5986)``
+   * - write data and strobes captured in every cycle, not only when taken
+       (mutant 97 of the second draw below)
+     - ``registers``
+     - ``registers: 04 reads 00000001, expected 00000000 (mask ffffffff,
+       cycle 1314)``
+   * - ``FREEZE`` reaches the counters one ``reg_clk`` cycle late
+     - none
+     - none, see below
+
+B1's function runs
+~~~~~~~~~~~~~~~~~~
+
+The three runs used signoff 1.6d on the working tree with the final bench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - run
+     - result
+   * - ``fn``: ``signoff run signoff/cxl_link_b1.toml --only
+       design,bench,coverage,mutants -j 4``
+     - ``SIGNOFF PARTIAL cxl_link-b1 (not signed off): 4 passed``, with
+       design 14 of 14, bench 16 of 16 (all twelve runs ``BENCH PASS``,
+       1.42 s of simulation together, 0.29 s of it the freeze run), lines
+       99.51% (807 of 811), branches 98.59% (349 of 354), mutants 30 of 30
+       (1 more proved equivalent) and 20 of 20 in control logic
+   * - ``fn_a0``: ``signoff run signoff/cxl_link.toml --only design,bench -j
+       4``
+     - ``SIGNOFF PARTIAL cxl_link (not signed off): 2 passed``, with design
+       14 of 14 and bench 16 of 16 (all twelve runs ``BENCH PASS``, 1.34 s of
+       simulation)
+   * - ``fn_seed2``: ``signoff run signoff/cxl_link_b1.toml --only mutants
+       --seed 2 -j 4``
+     - mutants 27 of 30 (1 more proved equivalent) and 19 of 20 in control
+       logic, both above their bars of 26 and 14
+
+The lines and branches left uncovered in ``fn`` are those of A0's RTL
+(``replay_ctrl.sv`` lines 225, 226, 259 and 260, and the clamps of the credit
+functions in ``link_credit.sv``). Every line and branch of the freeze is
+reached. Only one mutant of the default draw lies in the new logic, number
+109 (``rst`` stuck at 1 in a counter's gate enable ``(count_event[i] &
+~freeze) | rst``), and ``test=registers`` caught it. The
+second draw (``fn_seed2``) has no mutant in the freeze logic. In the same
+draw run on the bench before the register master drove inverted address,
+data and strobes after a handshake (``fn_seed2_first``, 27 of 30 and 18 of
+20), mutant 97 (``data_taken`` stuck at 1 where ``held_data`` is captured)
+survived, and ``test=registers`` now catches it. Four survivors remain,
+all in A0's logic: 0 (``rst_n_q`` stuck at 1 in ``rst_staging``), 11 (a
+constant bit in the reset of the consecutive-replay count), 16 (``stage_count
+== 3'd4`` stuck at 1 in the packer's ``stage_take``) and 100
+(``~apply_not_next`` stuck at 0 in ``request_end``). We left them to A0's
+bench, since no B1 check reaches them.
+
+Without the define the bench behaves as before. The twelve run logs of
+``fn_a0`` equal those of release 1.1's sign-off run of A0 line for line, once
+the simulator's closing report lines (``- Verilator: ...``) are left out.
+
+B1 against B0
+-------------
+
+B1 is B0's routed database with the counter freeze wired from spare cells in
+metal only, so everything that B1 changes must show up as spares taken into
+use, pins of existing cells on new nets, and shapes on the metal and via
+layers. ``make check-b1`` holds B1 to that. It reads both final DEFs and GDS
+files, the two lists that the ECO writes beside its database
+(``b1_spares.tsv`` and ``b1_pins_moved.tsv``) and the ``report.json`` of B0's
+and B1's sign-off runs. It prints the spares taken by cluster, every moved pin
+with its old and new net, every net whose connections changed, and every GDS
+layer whose shapes differ, and it exits 1 on any of these misses:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - miss
+     - when
+   * - ``setup_vs_b0_ps``
+     - B1's worst setup slack in func mode at SS lies more than 10 ps below
+       B0's, or a report, its slack check or the figure is missing
+   * - ``cells_changed``
+     - a component, fill included, is added, removed, resized or moved
+       against B0
+   * - ``spare_faults``
+     - a listed spare is not one of B0's spares or not as listed (cell,
+       cluster, kind, or a pin on another net), has a moved pin that the list
+       leaves out, still has an input on its tie net, or drives no net; or a
+       spare that is not listed has left its spare state (inputs on
+       ``spare_cNN_tie``, outputs open)
+   * - ``pins_moved_unlisted``
+     - the pins of existing cells that are on another net in B1 differ, either
+       way, from ``b1_pins_moved.tsv``
+   * - ``ports_moved``
+     - a port is on another net than in B0
+   * - ``base_layers_changed``
+     - any GDS layer other than M1 to M9 and V0 to V9 differs in the
+       flattened top
+   * - (no run)
+     - a DEF, GDS or list can't be read, or KLayout's Python module is missing
+
+A taken flop may keep SE and SI on its tie net, because the ``FREEZE``
+register stays out of the scan chains. Every other input left on the tie net
+is a miss. M1 and V0 count as metal masks. Both lie above the cells'
+middle-of-line layers (LIG and LISD), and the router draws on M1. The metal and
+via names come from the platform's LEF/DEF layer map, so the GDS layers 19 to
+95 of the layer list are metal or via and every other layer (wells, fins,
+gate, active, selects, threshold implants, boundary, die area, placement
+blockages) is a base layer.
+
+The GDS comparison runs in KLayout's Python module and does not flatten the
+whole block. Cells other than the top are compared by name, flattened per
+layer. The top's instances are matched by cell and placement, and the top's
+own wires are compared per layer by XOR. Only where one of these differs can
+the flattened tops differ, so the flattened XOR is then taken only inside
+those boxes, and it is this XOR that gives the polygon count and area of each
+layer. Identical GDS files (B0 against itself) took 43 s, and A0 against B0,
+with their 15,420 unmatched instances, took 65 s and 2.2 GB.
+
+Failures of check-b1
+~~~~~~~~~~~~~~~~~~~~
+
+We developed the check on stand-ins: release 1.1's B0 as "B0", and as "B1" a
+copy of B0's DEF in which a spare NAND2 and a spare rising-edge flop of
+cluster c05 were wired (the flop's CLK on ``clknet_leaf_0_reg_clk``, SE and SI
+left tied), ``load_slew100674/A`` was moved onto the NAND2's output, and that
+new net got one M2 segment. Its GDS was merged by ``flow/gds.py``, and its
+report is B0's with the setup slack 5 ps lower. On that stand-in the check
+passed (``b1: all met``), with 2 spares in c05, 1 moved pin, 6 changed nets
+and ``masks: M2`` (1 polygon, 0.0229 um2). Each bad variant changes one file
+of it, and each ran through ``make check-b1`` with make's exit status 2:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 35 40
+
+   * - variant
+     - change
+     - line of the check
+   * - setup 11 ps
+     - B1's setup slack 11 ps below B0's
+     - ``MISS setup_vs_b0_ps: 11, at most 10``
+   * - report missing
+     - no B1 ``report.json``
+     - ``MISS setup_vs_b0_ps: could not read sign-off's figures``
+   * - spare still tied
+     - ``spare_c05_nor2_0`` listed, left as a spare
+     - ``spare_c05_nor2_0/A is still on spare_c05_tie`` (4 faults)
+   * - spare not listed
+     - ``spare_c05_inv_0/A`` moved to ``_00002_``
+     - ``spare_c05_inv_0/A is on _00002_, not spare_c05_tie, and the spare
+       is not listed``
+   * - spare moved
+     - ``spare_c05_nand2_0`` one site to the east
+     - ``MISS cells_changed: 1``, ``moved spare_c05_nand2_0``
+   * - moved pin not listed
+     - empty ``b1_pins_moved.tsv``
+     - ``not listed: load_slew100674/A _00001_ -> b1_eco_net0``
+   * - pin listed, not moved
+     - an extra line for ``load_slew100677/A``
+     - ``listed, not in the layouts: load_slew100677/A``
+   * - port moved
+     - port ``axi_wdata[5]`` joined to net ``scan_in[0]``
+     - ``MISS ports_moved: 1``
+   * - gate shape
+     - a 0.02 by 0.2 um box on 7/0 in the top
+     - ``MISS base_layers_changed: 1``, ``7/0: 1 polygons, 0.0040 um2``
+   * - filler moved
+     - one ``FILLERxp5_ASAP7_75t_R`` one site to the east
+     - ``MISS base_layers_changed: 7`` (1/0, 2/0, 7/0, 10/0, 12/0, 13/0, 100/0)
+
+The moved filler changed no M1 shape, because its rails continue into its
+neighbours, and the XOR correctly reports none.
+
+The GDS merge
+-------------
+
+``flow/gds.py`` runs in ``klayout -zz``, which exits with 0 when a script
+calls ``sys.exit()`` with a message, and prints no message either. A DEF with
+a cell that has no layout therefore ended with status 0 and no GDS file. The
+make rules still stopped, but only at their ``test -f``, with a log that gave
+no reason. The script now writes the names of the cells to stderr and exits
+with 1, as ``flow/placement_picture.py`` already does.
+
+``tests/faults/gds_unknown_cell.def`` places one inverter with a layout and
+one cell (``INVx1_ASAP7_75t_X``) that no LEF or cell library holds. Before the
+change, KLayout exited with 0 on it. After it:
+
+.. code-block:: text
+
+   gds: 1 cells from the libraries, 1 without a layout: INVx1_ASAP7_75t_X
+   gds: standard cells without a layout: INVx1_ASAP7_75t_X
+   make: *** [flow/flow.mk:87: .../make_fault/6_final.gds] Error 1
+
+Release 1.1's A0 DEF merged with exit status 0 into a GDS of the same size as
+release 1.1's (110,922,514 bytes). ``cmp`` finds the first difference at byte
+16, which is the library's date. Record by record, the two files are equal
+apart from the dates of the library and its structures (11,861,058 records),
+so A0's layout does not change.
+
 Known misses
 ------------
 
@@ -869,8 +1208,44 @@ No mutant of the last draw survived. Other limits of the bench:
 - The spares keep 6 um from the cells of the write-data paths, but not from
   the wires between them, so a tie net or a later metal-only change can still
   be routed across a write-data wire.
-- The GDS merge (``flow/gds.py``) reports standard cells without a layout with
-  ``sys.exit`` and a message, which KLayout's batch mode turns into exit code
-  0, so that fault would not fail the build. The merge is part of A0's frozen
-  flow and was left as it is. Sign-off's DRC and LVS of the GDS still judge
-  the result.
+
+B1's bench:
+
+- The edge rule of a ``FREEZE`` write is checked only to within 12 ``clk``
+  cycles, because the bench sees a flit some cycles before or after the
+  block counts it and the documents give no cycle for the count. A scratch
+  copy in which ``FREEZE`` reaches the counters one ``reg_clk`` cycle late
+  passed all twelve runs (``TX_FLITS`` stopped at 726 in place of 725, still
+  inside the window).
+- ``REPLAYS`` is only bounded after a clear, by the far side's requests, as
+  elsewhere in the bench. The hold checks are exact.
+- The register reset in mid-traffic of ``test=registers`` runs with
+  ``FREEZE`` at 0. The register reset with ``FREEZE`` at 1 is run at an idle
+  link only.
+- The counters do not wrap, and ``FREEZE`` is never held across a counter's
+  carry from the low half to the high half.
+- The B1 bench was not run in the four-state simulator. Sign-off's gatesim
+  ran it on B1's resynthesized and final netlists in the run "B1 on B0" and
+  passed (24 of 24). No bench fault of ``tests/faults/`` was added for B1,
+  whose sign-off configuration lists none.
+- The scratch faults are RTL changes checked by hand with the commands
+  above. Sign-off does not repeat them.
+
+B1's comparison with B0 (``make check-b1``):
+
+- The failures were seen on edited copies of B0, not on ECO runs, and the
+  setup figures were edited JSON. On the real B1 (run "B1 on B0") every limit
+  passed, setup 0.2 ps below B0's.
+- The spare lists are matched by instance and net name. If the ECO renamed a
+  net of B0, every pin on it would show up as moved. This is a loud failure,
+  not a silent one.
+- Taken flops are allowed SE and SI on the tie net whatever their function,
+  so a spare flop that should have joined a scan chain would pass.
+- Only polygons are compared. Text labels and the net names that the merge
+  attaches to wire shapes are not compared, and the same geometry drawn as
+  other shapes counts as no difference.
+- The changed nets are those whose connections changed. A net whose wires the
+  router moved without a change of connection shows up only in the mask list,
+  not by name.
+- A cell drawn differently in B1 on M1 or V0 alone would count as a metal
+  change. The figure ``gds_cells_changed`` shows it, but it is not a miss.

@@ -324,3 +324,12 @@ columns read n/a. Area is standard-cell area in um2 without the macros.
      - 0
      - 10390
      - `release 1.1 <release-1.1.rst>`_; SIGNOFF PASS, 728 cells touched, 704 of them spares
+   * - b1-t3
+     - B1 metal-only ECO on b0-n, sign-off at B1's limits (working build)
+     - +70.4
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 10390
+     - `B1 on B0 <b1-first.rst>`_; 29 checks pass, record not yet written
