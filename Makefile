@@ -54,9 +54,13 @@ docs:
 # Sign-off
 FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: signoff-function signoff-early
+.PHONY: signoff-function signoff-function-b1 signoff-early
 signoff-function:
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function
+
+# B1's RTL and bench, with the counter freeze
+signoff-function-b1:
+	$(SIGNOFF) run $(B1_SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD_DIR)/signoff/function-b1
 
 signoff-early: $(FLOW_RESULTS)/3_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_RESULTS)/3_place.def --out $(BUILD_DIR)/signoff/early
@@ -115,7 +119,7 @@ equiv-place: $(FLOW_RESULTS)/3_place.v
 
 # Continuous integration
 # Every step runs even when an earlier one fails, and the last line counts them.
-CI_STEPS := signoff-function synth place equiv-place signoff-early check-floorplan test-model docs
+CI_STEPS := signoff-function signoff-function-b1 synth place equiv-place signoff-early check-floorplan test-model docs
 
 .PHONY: ci
 ci:
