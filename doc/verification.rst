@@ -1249,3 +1249,23 @@ B1's comparison with B0 (``make check-b1``):
   not by name.
 - A cell drawn differently in B1 on M1 or V0 alone would count as a metal
   change. The figure ``gds_cells_changed`` shows it, but it is not a miss.
+
+B1's ECO:
+
+- The plan of the change was read by a review with no part in it only after
+  the script's first trial runs, not before its first layout (design review,
+  "B1 findings").
+- The script times its result on the router's extraction after detailed
+  routing, with 2% of margin on the transition of the changed nets. Sign-off
+  judges the result on its own extraction.
+- The patch table names B0's nets by their generated names (for example
+  ``u_reg_block._0021_``), so it belongs to B0's netlist of release 1.1. If
+  B0 were built again with other names, the script stops at the first net it
+  cannot find.
+- The router routes each changed net whole, the ``reg_clk`` leaf of the
+  ``FREEZE`` flop included, and shifted a few neighbours' wires as well
+  (sign-off counts 55 nets rerouted against the script's 51). The masks that
+  differ are counted by ``make check-b1``; no attempt was made to keep the
+  change to fewer metal layers.
+- No ATPG was run. The coverage cost of the non-scan ``FREEZE`` register is
+  counted from the change's cells (144 stuck-at faults at most), not measured.
