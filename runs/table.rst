@@ -333,3 +333,12 @@ columns read n/a. Area is standard-cell area in um2 without the macros.
      - 0
      - 10390
      - `B1 on B0 <b1-first.rst>`_; 29 checks pass, record not yet written
+   * - b1-n
+     - B1 metal-only ECO on b0-n, sign-off at B1's limits and release bars, release run of release 1.2
+     - +70.4
+     - 0
+     - +3.2
+     - 0
+     - 0
+     - 10390
+     - `release 1.2 <release-1.2.rst>`_; SIGNOFF PASS, 25 spares in use, 0 cells changed, 12 masks
