@@ -64,7 +64,7 @@
    "+test=rx_full",
    "+test=backpressure",
    "+test=credits",
-   "+test=registers",
+   "+test=reset_edges",
    "+test=random +seed=3",
    "+test=zero_line"
   ]
