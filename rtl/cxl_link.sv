@@ -113,13 +113,18 @@ module cxl_link #(
   end
 
   // Register reset
+  // As on the link side, the ready outputs of the register slave take their reset from the north
+  // register as well, so that they are low in the first cycle of the reset.
   logic reg_rst_n_q;
   logic reg_rst;
+  logic reg_rst_ready;
 
   always_ff @(posedge reg_clk) begin
     reg_rst_n_q <= reg_rst_n;
     reg_rst <= ~reg_rst_n_q;
   end
+
+  assign reg_rst_ready = ~reg_rst_n_q;
 
   // West input register
   // The freed buffers carry the value of tl_link_up that the transaction layer saw when it gave them.
@@ -541,6 +546,7 @@ module cxl_link #(
   reg_block u_reg_block (
     .reg_clk(reg_clk),
     .reg_rst(reg_rst),
+    .reg_rst_ready(reg_rst_ready),
     .axi_awvalid(axi_awvalid),
     .axi_awready(axi_awready),
     .axi_awaddr(axi_awaddr),

@@ -9,6 +9,7 @@
 module reg_block (
   input  logic        reg_clk,
   input  logic        reg_rst,
+  input  logic        reg_rst_ready,
 
   input  logic        axi_awvalid,
   output logic        axi_awready,
@@ -111,20 +112,28 @@ module reg_block (
       address_held <= 1'b0;
       data_held <= 1'b0;
       write_apply <= 1'b0;
-      axi_awready <= 1'b0;
-      axi_wready <= 1'b0;
-      axi_arready <= 1'b0;
       axi_bvalid <= 1'b0;
       axi_rvalid <= 1'b0;
     end else begin
       address_held <= address_held_next;
       data_held <= data_held_next;
       write_apply <= write_go;
+      axi_bvalid <= write_response_next;
+      axi_rvalid <= read_response_next;
+    end
+  end
+
+  // The ready outputs are cleared one edge before the rest of the slave as well. Loaded at that edge,
+  // they would take a request at the edge at which the slave is reset, and it would never be answered.
+  always_ff @(posedge reg_clk) begin
+    if (reg_rst | reg_rst_ready) begin
+      axi_awready <= 1'b0;
+      axi_wready <= 1'b0;
+      axi_arready <= 1'b0;
+    end else begin
       axi_awready <= ~address_held_next & ~write_go & ~write_response_next & ~read_response_next & ~read_grant_next;
       axi_wready <= ~data_held_next & ~write_go & ~write_response_next & ~read_response_next & ~read_grant_next;
       axi_arready <= read_grant_next;
-      axi_bvalid <= write_response_next;
-      axi_rvalid <= read_response_next;
     end
   end
 
