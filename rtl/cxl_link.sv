@@ -360,6 +360,7 @@ module cxl_link #(
   logic       extract_valid;
   logic [1:0] extract_index;
   logic       extract_corrected;
+  logic       extract_misframed;
   logic       status_valid;
   logic       status_corrected;
   logic       uncorrectable_seen;
@@ -381,6 +382,7 @@ module cxl_link #(
     .stage_valid(extract_valid),
     .stage_index(extract_index),
     .stage_corrected(extract_corrected),
+    .stage_misframed(extract_misframed),
     .status_valid(status_valid),
     .status_corrected(status_corrected),
     .uncorrectable_seen(uncorrectable_seen)
@@ -421,6 +423,7 @@ module cxl_link #(
     .stage_valid(extract_valid),
     .stage_index(extract_index),
     .stage_corrected(extract_corrected),
+    .stage_misframed(extract_misframed),
     .status_valid(status_valid),
     .status_corrected(status_corrected),
     .pass(pass),

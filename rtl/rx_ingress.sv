@@ -1,8 +1,9 @@
 // Receive framing and FEC status.
 // A flit starts with am_rx_first and runs four consecutive beats. A beat that arrives outside a flit is
-// dropped, and a gap or a new first beat ends the flit in progress. The FEC status of the last raw flit is
-// held until the next raw flit's beat 0 leaves the slot extraction stage, so the unpacker can pair it with
-// a failure that resolves after the status came.
+// dropped, and a gap or a new first beat ends the flit in progress. A first beat that cuts a flit short is
+// marked, so that it is never released and its half fails. The FEC status of the last raw flit is held
+// until the next raw flit's beat 0 leaves the slot extraction stage, so the unpacker can pair it with a
+// failure that resolves after the status came.
 module rx_ingress (
   input  logic       clk,
   input  logic       rst,
@@ -25,6 +26,7 @@ module rx_ingress (
   output logic       stage_valid,
   output logic [1:0] stage_index,
   output logic       stage_corrected,
+  output logic       stage_misframed,
 
   // FEC status of the last raw flit
   output logic       status_valid,
@@ -51,17 +53,21 @@ module rx_ingress (
     end
   end
 
+  // A first beat inside a flit is misframed. rx_valid is left out, because a cycle without a beat ends
+  // the flit, so the mark then reaches no release and no verdict.
   always_ff @(posedge clk) begin
     next_index <= beat_index + 2'd1;
     stage_index <= beat_index;
     stage_corrected <= rx_corrected;
+    stage_misframed <= rx_first & in_flit;
   end
 
   // Beat index from registers alone
   // The slot layout and the CRC field positions take the index that a beat in the input register has if it
   // continues the flit. They leave out am_rx_first, which is late and would drive some 600 multiplexers. A
-  // new flit that cuts one short is then unpacked and checked with the wrong layout and fails its half 0,
-  // so its early beat is cancelled, as for any broken flit.
+  // new flit that cuts one short is then unpacked and checked with the wrong layout. In beat 2's place no
+  // CRC field is flagged, just as for a true beat 0, so its half 0 would pass with the lanes on the wrong
+  // grid. Such a first beat is marked instead (stage_misframed), through one gate only.
   logic [1:0] layout_next;
   assign layout_next = (beat_valid & (beat_index != 2'd3)) ? beat_index + 2'd1 : 2'd0;
 

@@ -20,6 +20,7 @@ module rx_unpacker (
   input  logic         stage_valid,
   input  logic [1:0]   stage_index,
   input  logic         stage_corrected,
+  input  logic         stage_misframed,
 
   // FEC status of the last raw flit
   input  logic         status_valid,
@@ -242,6 +243,10 @@ module rx_unpacker (
   assign copy_checked = ~stage_corrected | copy_now;
 
   // Qualifiers of the flit's half 0, from its raw header
+  // The header of a first beat that cuts a flit short is not taken, and the beat is not released, because
+  // its lanes follow the cut flit's layout. Its half 0 fails whatever the CRC says (q_misframed), with the
+  // mark kept off the path of pass.
+  logic header_taken;
   logic live;
   logic is_init;
   logic is_control;
@@ -250,6 +255,7 @@ module rx_unpacker (
   logic seq_behind;
   logic [9:0] seq_distance;
 
+  assign header_taken = copy_checked & ~stage_misframed;
   assign live = link_up | init_seen;
   assign is_init = head_type == TYPE_INIT;
   assign is_control = head_type == TYPE_CONTROL;
@@ -258,14 +264,14 @@ module rx_unpacker (
   assign seq_distance = expected - head_seq;
   assign seq_behind = (seq_distance != 10'd0) & (~seq_distance[9] | (seq_distance[8:0] == 9'd0));
 
-  // A new first beat right behind an early beat is not released, because the early beat's cancel takes
-  // the next cycle, and that flit's half 0 fails anyway.
+  // A new first beat right behind an early beat is misframed, so its release never meets that beat's cancel
   logic take_expected;
   logic release0;
-  assign take_expected = copy_checked & live & is_sequenced & seq_match;
-  assign release0 = beat0 & take_expected & ~half0_done & (present != 4'd0) & ~tl_rx_early;
+  assign take_expected = header_taken & live & is_sequenced & seq_match;
+  assign release0 = beat0 & take_expected & ~half0_done & (present != 4'd0);
 
   logic q_checked;
+  logic q_misframed;
   logic q_corrected;
   logic q_expected;
   logic q_fields;
@@ -277,6 +283,7 @@ module rx_unpacker (
   always_ff @(posedge clk) begin
     if (rst) begin
       q_checked <= 1'b0;
+      q_misframed <= 1'b0;
       q_corrected <= 1'b0;
       q_deliver <= 1'b0;
       q_expected <= 1'b0;
@@ -287,14 +294,15 @@ module rx_unpacker (
       q_ahead <= 1'b0;
     end else if (beat0) begin
       q_checked <= copy_checked;
+      q_misframed <= copy_checked & stage_misframed;
       q_corrected <= stage_corrected;
       q_deliver <= take_expected & ~half0_done;
       q_expected <= take_expected;
-      q_fields <= copy_checked & live & (is_sequenced | is_control);
-      q_init <= copy_checked & is_init & ~(link_up & head_init_ack);
-      q_answer <= copy_checked & is_init & link_up & head_init_ack;
-      q_duplicate <= copy_checked & live & is_sequenced & seq_behind;
-      q_ahead <= copy_checked & live & is_sequenced & ~seq_match & ~seq_behind;
+      q_fields <= header_taken & live & (is_sequenced | is_control);
+      q_init <= header_taken & is_init & ~(link_up & head_init_ack);
+      q_answer <= header_taken & is_init & link_up & head_init_ack;
+      q_duplicate <= header_taken & live & is_sequenced & seq_behind;
+      q_ahead <= header_taken & live & is_sequenced & ~seq_match & ~seq_behind;
     end
   end
 
@@ -321,7 +329,7 @@ module rx_unpacker (
   assign commit = pass & deliver;
   assign half0_commit = pass & half0_deliver;
   assign half1_commit = pass & half1_deliver;
-  assign fail = ~pass & fail_counts;
+  assign fail = (~pass & fail_counts) | (half0 & q_misframed);
   assign keep = early_keep | ({4{pass}} & commit_keep);
 
   // West output register
