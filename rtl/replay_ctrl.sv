@@ -7,8 +7,8 @@
 // safe because two headers are at least four cycles apart and a flit that starts meanwhile cannot be
 // acknowledged yet.
 // The packer reports a start (seq_start, replay_take) one cycle after it chose the flit, so a take refers
-// to the replay state shown in the previous cycle, and a start reported right after a restart belongs to
-// the old numbering and is ignored.
+// to the replay state shown in the previous cycle. A start reported right after a restart belongs to the
+// old numbering and leaves the pointers alone, but its flit still leaves, so a replay start is counted.
 module replay_ctrl (
   input  logic        clk,
   input  logic        rst,
@@ -141,6 +141,7 @@ module replay_ctrl (
   logic [9:0] shown_seq;
   logic       due_fresh;
   logic       take;
+  logic       started;
   logic       starting;
   logic       due_new;
   logic [9:0] taken_next;
@@ -152,6 +153,7 @@ module replay_ctrl (
   logic [9:0] window_now;
   assign window_now = next - acked;
   assign take = replay_take & ~rx_init_reset;
+  assign started = replay_take & shown_due;
   assign starting = take & shown_due;
   assign due_new = request_replay | timer_fire;
   assign taken_plus = shown_seq + 10'd1;
@@ -161,7 +163,7 @@ module replay_ctrl (
   logic [7:0] consecutive_base;
   logic [7:0] consecutive_next;
   assign consecutive_base = freed ? 8'd0 : consecutive;
-  assign consecutive_next = (starting & (consecutive_base != 8'hFF)) ? consecutive_base + 8'd1 : consecutive_base;
+  assign consecutive_next = (started & (consecutive_base != 8'hFF)) ? consecutive_base + 8'd1 : consecutive_base;
 
   logic [9:0] next_after;
   assign next_after = next + {9'd0, seq_start & ~rx_init_reset};
@@ -202,10 +204,8 @@ module replay_ctrl (
       acked <= 10'd0;
       due <= 1'b0;
       due_fresh <= 1'b0;
-      shown_due <= 1'b0;
       replaying <= 1'b0;
       timer <= 16'd0;
-      consecutive <= 8'd0;
       tx_buffer_full <= 1'b0;
     end else begin
       next <= next_after;
@@ -220,7 +220,6 @@ module replay_ctrl (
         due <= 1'b0;
       end
       due_fresh <= due_new;
-      shown_due <= due;
 
       if (request_end) begin
         replaying <= 1'b0;
@@ -236,8 +235,25 @@ module replay_ctrl (
         timer <= timer + 16'd1;
       end
 
-      consecutive <= consecutive_next;
       tx_buffer_full <= full_at(next_after, acked_next);
+    end
+  end
+
+  // Replay starts
+  // The packer may start a replay in the cycle in which an initialization flit acts or in the one before,
+  // and the flit still leaves. Its start is therefore kept through the restart, and the count of
+  // consecutive replays begins again from it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      shown_due <= 1'b0;
+      consecutive <= 8'd0;
+    end else begin
+      shown_due <= due;
+      if (init_valid) begin
+        consecutive <= {7'd0, started};
+      end else begin
+        consecutive <= consecutive_next;
+      end
     end
   end
 
@@ -297,12 +313,13 @@ module replay_ctrl (
   end
 
   // Status events
-  // The limit is checked on the count as it stands after the start, in the cycle after it.
+  // A replay start is counted, judged by FREEZE and checked against the limit two cycles after the packer
+  // chose it, in the cycle before its first beat leaves. The count then already includes it.
   always_ff @(posedge clk) begin
     if (rst) begin
       replay_start <= 1'b0;
     end else begin
-      replay_start <= starting;
+      replay_start <= started;
     end
   end
 
