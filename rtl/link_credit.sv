@@ -2,9 +2,9 @@
 // Transmit credits start from 0 when the link comes up, gain the returns of every flit whose half 0 is
 // delivered, in the verdict cycle, and lose what each beat taken on the west edge uses. They read 0 while
 // the link is down.
-// Credit returns collect the receive buffers that the transaction layer frees while the link is up, until
-// the packer takes them into a header. The status counters and ERROR bits are kept here because their
-// events are one clk cycle long and can fall between two reg_clk edges.
+// Credit returns collect the receive buffers that the transaction layer frees while the link is up. A header
+// takes at most 255 of each kind, and the rest waits for the next one. The status counters and ERROR bits are
+// kept here because their events are one clk cycle long and can fall between two reg_clk edges.
 module link_credit (
   input  logic        clk,
   input  logic        rst,
@@ -76,12 +76,6 @@ module link_credit (
     return sum[9] ? 8'd0 : sum[8] ? 8'hFF : sum[7:0];
   endfunction
 
-  function automatic logic [7:0] add_saturated(logic [7:0] held, logic [7:0] added);
-    logic [8:0] sum;
-    sum = {1'b0, held} + {1'b0, added};
-    return sum[8] ? 8'hFF : sum[7:0];
-  endfunction
-
   logic [7:0] kept_req;
   logic [7:0] kept_rsp;
   logic [7:0] kept_data;
@@ -143,26 +137,63 @@ module link_credit (
   // Freed buffers count when tl_link_up was high at the port as the transaction layer gave them and the link
   // is still up now. After a restart the transaction layer declares its free buffers again, so nothing
   // from before it may count, and the counts hold 0 while the link is down.
-  // ret_take comes late in the cycle from the packer's flit choice, so it selects between two finished
-  // values: the freed buffers of this cycle alone, or everything held plus them.
-  logic       free_counts;
-  logic [7:0] freed_req;
-  logic [7:0] freed_rsp;
-  logic [7:0] freed_data;
+  // A count holds up to 4,095 buffers, more than the 3,584 slots of 256 flits, and stays at 4,095 rather
+  // than wrap. ret_* is the share of it that the next header carries, kept in registers of its own so that
+  // the packer reads it straight from flops.
+  function automatic logic [11:0] add_freed(logic [11:0] due, logic [7:0] freed);
+    logic [12:0] sum;
+    sum = {1'b0, due} + {5'd0, freed};
+    return sum[12] ? 12'hFFF : sum[11:0];
+  endfunction
+
+  function automatic logic [7:0] header_share(logic [11:0] due);
+    return due[11:8] != 4'd0 ? 8'hFF : due[7:0];
+  endfunction
+
+  logic        free_counts;
+  logic [7:0]  freed_req;
+  logic [7:0]  freed_rsp;
+  logic [7:0]  freed_data;
   assign free_counts = free_link_up & link_up;
   assign freed_req = free_counts ? {5'd0, free_req} : 8'd0;
   assign freed_rsp = free_counts ? {5'd0, free_rsp} : 8'd0;
   assign freed_data = free_counts ? {5'd0, free_data} : 8'd0;
 
+  logic [11:0] due_req;
+  logic [11:0] due_rsp;
+  logic [11:0] due_data;
+  logic [11:0] kept_due_req;
+  logic [11:0] kept_due_rsp;
+  logic [11:0] kept_due_data;
+  logic [11:0] left_due_req;
+  logic [11:0] left_due_rsp;
+  logic [11:0] left_due_data;
+
+  // A take leaves at most 3,847, so only the sum without a take can reach the top
+  assign kept_due_req = add_freed(due_req, freed_req);
+  assign kept_due_rsp = add_freed(due_rsp, freed_rsp);
+  assign kept_due_data = add_freed(due_data, freed_data);
+  assign left_due_req = due_req - {4'd0, ret_req} + {4'd0, freed_req};
+  assign left_due_rsp = due_rsp - {4'd0, ret_rsp} + {4'd0, freed_rsp};
+  assign left_due_data = due_data - {4'd0, ret_data} + {4'd0, freed_data};
+
+  // ret_take comes late in the cycle from the packer's flit choice, so it selects between finished values:
+  // what is due less the header's share plus this cycle's freed buffers, or everything due plus them.
   always_ff @(posedge clk) begin
     if (rst | ~link_up_next) begin
+      due_req <= 12'd0;
+      due_rsp <= 12'd0;
+      due_data <= 12'd0;
       ret_req <= 8'd0;
       ret_rsp <= 8'd0;
       ret_data <= 8'd0;
     end else begin
-      ret_req <= ret_take ? freed_req : add_saturated(ret_req, freed_req);
-      ret_rsp <= ret_take ? freed_rsp : add_saturated(ret_rsp, freed_rsp);
-      ret_data <= ret_take ? freed_data : add_saturated(ret_data, freed_data);
+      due_req <= ret_take ? left_due_req : kept_due_req;
+      due_rsp <= ret_take ? left_due_rsp : kept_due_rsp;
+      due_data <= ret_take ? left_due_data : kept_due_data;
+      ret_req <= ret_take ? header_share(left_due_req) : header_share(kept_due_req);
+      ret_rsp <= ret_take ? header_share(left_due_rsp) : header_share(kept_due_rsp);
+      ret_data <= ret_take ? header_share(left_due_data) : header_share(kept_due_data);
     end
   end
 
