@@ -410,6 +410,7 @@ foreach {group pattern} {
     registers {u_reg_block.*}
 } {
     set points {}
+    set outside {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {![string match $pattern $name] || [string match *lane* $name] || ![string match SDF* [[$inst getMaster] getName]]} {
@@ -420,7 +421,16 @@ foreach {group pattern} {
         set y [expr {$y / double($units)}]
         if {$x >= $allowed_x0 && $x <= $allowed_x1 && $y >= $allowed_y0 && $y <= $allowed_y1} {
             lappend points [list $x $y]
+        } else {
+            lappend outside [list $x $y]
         }
+    }
+
+    # A group that sits mostly outside the allowed area, as the register slave can beside its north
+    # pins, takes all its registers, and each centre moves to the nearest free point inside.
+    if {[llength $points] < 4} {
+        puts "b0: control group $group has [llength $points] registers in the allowed area, so all [llength [concat $points $outside]] are taken"
+        set points [concat $points $outside]
     }
     set points [lsort -real -index 0 $points]
     set size [expr {[llength $points] / 4}]
