@@ -224,7 +224,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFF*}
 
 # With FLOW_CTS_SIZING_FIRST set, cells are sized first, and the whole repair follows only where an
 # endpoint still misses at SS. On two trials of the 1.25 GHz grade sizing alone met every endpoint,
-# and the buffering passes after it still put in over 4,000 buffers.
+# and the buffering passes after it still put in over 4,000 buffers. A hook may narrow the repair that
+# follows (setup_options).
 if {[info exists ::env(FLOW_CTS_SIZING_FIRST)] && $::env(FLOW_CTS_SIZING_FIRST)} {
     repair_timing -setup -skip_pin_swap -skip_buffering -skip_buffer_removal
     with_output_to_variable text {report_checks -path_delay max -scenes {func_ss shift_ss} -format slack_only -digits 1}
@@ -236,7 +237,9 @@ if {[info exists ::env(FLOW_CTS_SIZING_FIRST)] && $::env(FLOW_CTS_SIZING_FIRST)}
     set worst [tcl::mathfunc::min {*}$slacks]
     puts [format "cts: worst setup slack %.1f ps at SS after sizing" $worst]
     if {$worst < 0.0} {
-        repair_timing -setup -skip_pin_swap
+        set setup_options {}
+        flow_hook setup_options
+        repair_timing -setup -skip_pin_swap {*}$setup_options
     }
 } else {
     repair_timing -setup -skip_pin_swap

@@ -28,6 +28,11 @@ FAST_PLACE_SIZING_ONLY := 1
 FAST_CTS_SIZING_FIRST := 1
 FAST_GRT_SIZING_FIRST := 0
 
+# Where sizing after the clock tree leaves an endpoint short, the repair that follows changes a few
+# cells at a time (the setup_options hook). Without it, five endpoints 1.9 ps short drew 13,390
+# inserted and 7,143 removed buffers, and the grade ended at 75,435 standard cells.
+FAST_SETUP_FEW_CELLS := 1
+
 # Hold repair takes the kit's delay cells too, and pads only the endpoints that miss its margin
 # (flow/cts.tcl and the hold_options hook give the reasons).
 FAST_HOLD_DELAY_CELLS := 1
@@ -50,7 +55,7 @@ FAST_SPARE_MIX := eco/spares.tsv
 FAST_SETTINGS := FLOW_DIE_AREA='$(FAST_DIE_AREA)' FLOW_SLEW_MARGIN=$(FAST_SLEW_MARGIN) \
     FLOW_HOLD_MARGIN=$(FAST_HOLD_MARGIN) FLOW_FIX_CLOCK_ROOT=$(FAST_FIX_CLOCK_ROOT) \
     FLOW_PLACE_SIZING_ONLY=$(FAST_PLACE_SIZING_ONLY) FLOW_CTS_SIZING_FIRST=$(FAST_CTS_SIZING_FIRST) \
-    FLOW_GRT_SIZING_FIRST=$(FAST_GRT_SIZING_FIRST) \
+    FLOW_GRT_SIZING_FIRST=$(FAST_GRT_SIZING_FIRST) FLOW_SETUP_FEW_CELLS=$(FAST_SETUP_FEW_CELLS) \
     FLOW_HOLD_DELAY_CELLS=$(FAST_HOLD_DELAY_CELLS) \
     FLOW_HOLD_MISSED_ONLY=$(FAST_HOLD_MISSED_ONLY) FLOW_ROUTED_HOLD_REPAIR=$(FAST_ROUTED_HOLD_REPAIR) \
     FLOW_CLOCK_EDGE_KEEPOUT=$(FAST_CLOCK_EDGE_KEEPOUT) \
