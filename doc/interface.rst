@@ -269,11 +269,11 @@ The first initialization flit leaves in cycle r+6 when ``am_tx_ready`` is
 high in cycle r+2. An early beat on ``tl_rx`` in cycle s+2 is cancelled in cycle
 s+3, so the reset never leaves an early beat without its commit or cancel.
 
-The register reset acts alike on ``reg_clk`` cycles: ``axi_awready``,
-``axi_wready``, ``axi_arready``, ``axi_bvalid`` and ``axi_rvalid`` are low
-while the register logic is in reset, and a request can be taken in the first
-``reg_clk`` cycle in which a ready output is high, which is cycle r+3 of the
-register reset.
+The register reset acts alike on ``reg_clk`` cycles. Like ``tl_tx_ready``,
+``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from cycle s+2,
+and ``axi_bvalid`` and ``axi_rvalid`` from cycle s+3, until cycle r+2. The
+first request is taken in cycle r+3 of the register reset and answered as
+usual.
 
 The link's handshake relies on a link reset dropping every flit in flight in
 both directions. The physical link must therefore be held down, and its

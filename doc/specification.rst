@@ -363,12 +363,13 @@ A flit starts with a beat that has ``am_rx_first`` set and takes the beats of
 the next three cycles. The receiver drops a beat that arrives outside a flit.
 A cycle without a beat, or a new first beat, ends the flit in progress, and
 an early beat of that flit that no verdict has committed is cancelled in the
-next cycle. A new first beat right behind an early beat is not released, so
-that its release never meets that cancel. A flit
-that starts before the previous one has ended has its beat 0 unpacked and
-checked as if it continued that flit, so its half 0 fails, an early release of
-its beat 0 is cancelled, and the rules for a failed half apply. The PHY never
-sends such sequences, and these rules only keep the receiver in step.
+next cycle. A flit that starts before the previous one has ended, in place of
+its beat 1, 2 or 3, has its beat 0 unpacked and checked as if it continued
+that flit. That beat 0 is never released, its header fields are ignored, and
+its half 0 fails whatever its CRC, so the rules for a failed half apply. A
+flit cut after a half 0 that failed gets no FEC status, which counts as
+uncorrectable. The PHY never sends such sequences, and these rules only keep
+the receiver in step.
 
 Link initialization
 -------------------

@@ -166,9 +166,11 @@ in the list.
        replay limit and a limit of 0. Then acknowledgments that free part of
        the buffer, first while a timer replay is held by ``am_tx_ready`` and
        then while one is under way, at four phases against the replayed
-       flits. Last, after a link reset, the replay tags through their wrap and
+       flits. Then, after a link reset, the replay tags through their wrap and
        the count of consecutive replays up to its hold (see `Cut flits and
-       replay tags`_).
+       replay tags`_). Last, replays that start just before the far side's
+       initialization flit takes the link down (see `Resets, cut flits,
+       replays at link-down and credit backlogs`_).
      - R3, R14, counterexample 4
    * - ``test=full_replay``
      - A request raised between beats 0 and 1 of a replayed flit, swept over
@@ -192,7 +194,8 @@ in the list.
      - Every receive buffer held, then a control flit damaged to read as the
        expected sequenced flit with slots, and a credit-only flit damaged to
        show slots. Each early beat must be cancelled. Then the early-commit
-       cases (see below), among them flits cut by a new first beat.
+       cases (see below), among them flits cut by a new first beat, and last
+       a new first beat in place of beat 2.
      - R5, R19
    * - ``test=backpressure``
      - Long stops of ``am_tx_ready`` (skid of 8 beats at most, ``tl_tx_ready``
@@ -201,14 +204,16 @@ in the list.
    * - ``test=credits``
      - Small pools declared by the far side (5, 7 and 9), use and return,
        receive buffers freed in bursts, and a pool of 250 with a return past
-       255.
+       255. Last, returns of more than 255 buffers of a kind.
      - R16, R18
-   * - ``test=registers``
-     - Reset values, write strobes, read-only and unmapped addresses (0x04
-       among them, in every order of address and data), misaligned addresses
-       (SLVERR), a write and a read presented together, the ``ERROR`` bits and
-       their clear, and the register reset alone in mid-traffic with a read and
-       a write in the first cycle after it.
+   * - ``test=reset_edges``
+     - First the register tests (``+test=registers`` alone): reset values,
+       write strobes, read-only and unmapped addresses (0x04 among them, in
+       every order of address and data), misaligned addresses (SLVERR), a
+       write and a read presented together, the ``ERROR`` bits and their
+       clear, and the register reset alone in mid-traffic with a read and a
+       write in the first cycle after it. Then requests at every phase of the
+       shortest register resets and short link resets.
      - R18
    * - ``test=random +seed=3``
      - All of the above at random rates, in two parts (the second reseeded
@@ -293,7 +298,7 @@ initialization flits carried no credits and the later checks could be reached.
        cycle after a missing beat and sends no cancel after a lone slot, and
        with the wrapper's commit that reads as correct.
        They failed on scratch changes of the new RTL instead (see below).
-   * - register 0x04 (R18), ``test=registers``
+   * - register 0x04 (R18), ``test=reset_edges``
      - The address reads 0 and ignores writes, with OKAY, in every order of
        address and data and across the register reset.
      - ``registers: 04 reads 00ffffff, expected 00000000 (mask ffffffff,
@@ -366,6 +371,72 @@ fail on a scratch change to a copy of the RTL, run alone with the simulator
 
 The runs with the unchanged RTL pass, so the RTL follows the specification in
 all four cases.
+
+Resets, cut flits, replays at link-down and credit backlogs
+-----------------------------------------------------------
+
+Four later parts each failed on the RTL before its mend and pass on the RTL as
+it stands. Each also runs alone under its own ``+test=`` name, which is not in
+the list of twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 45 35
+
+   * - case
+     - what the test checks
+     - failure on the RTL before the mend
+   * - register reset edges, ``test=reset_edges`` (``+test=reset_edges``)
+     - A write to 0x2C presented from cycle s+2 and a read from cycle s+1 of
+       a two-cycle register reset, then a write and a read at every phase
+       against register resets of two and three cycles, also with a response
+       left waiting. The three ready outputs must be low from s+2 to r+2, and
+       each request taken in r+3 and answered. Two link resets of two and
+       three cycles follow, in which ``tl_tx_ready`` must be low from s+2 until
+       the link is up while the register slave takes a write and a read. The
+       AXI4-Lite monitor holds the readies low from s+2 to r+2 in every run.
+     - ``registers: awready 1 wready 1 arready 0 in reg cycle s+2, expected
+       low from s+2 to r+2`` and ``write of 2c presented from s+2, register
+       reset low for 2 cycles taken in reg cycle s+2 and never answered``.
+   * - new first beat in place of beat 2, last part of ``test=rx_full``
+       (``+test=new_first``)
+     - Beats 0 and 1 of flit E-1 again with current fields, then flit E from
+       cycle a+2 with a clean status. E's beat 0 must not be released in a+5
+       (or must be cancelled in a+6), nothing of E may be released or
+       committed up to a+8, ``CRC_ERRORS`` must rise by one with ``ERROR``
+       bit 1, and the block must request a replay from E once the status is
+       in. Twelve more cases put the new first beat in place of beat 1, 2 and
+       3, behind a released beat or not, after a half 0 that passed or
+       failed, with a clean, corrected, uncorrectable or missing status.
+     - ``west edge: tl_rx_valid 1 tl_rx_cancel 0 tl_rx_commit 0, expected 0 0
+       0 (cycle 97)``, with header bytes in lane 0.
+   * - replay at link-down, last part of ``test=replay``
+       (``+test=replay_at_init``)
+     - With ``REPLAY_LIMIT`` at 1, the replay of one unacknowledged flit is
+       held by ``am_tx_ready`` while the far side is reset, and released at
+       each cycle around the far side's first initialization flit, on request
+       and by the timer, so that ``tl_link_up`` falls one to four cycles after
+       the packer starts the replay, or before it can start. Every replay that
+       leaves must add one to ``REPLAYS`` and set ``ERROR`` bit 0, and one that
+       never started must change neither. In B1 the case with ``tl_link_up``
+       falling in p+1 is run again with ``FREEZE`` at 1, which must hold
+       ``REPLAYS``. One-cycle link resets from p to p+4 must leave both at 0.
+     - ``REPLAYS reads 264, expected 265, requested replay started in p,
+       tl_link_up falling in p+1`` and ``ERROR bit 0 reads 0 with
+       REPLAY_LIMIT 1, requested replay started in p, tl_link_up falling in
+       p+2``, and the same for the timer replay.
+   * - credit backlog, last part of ``test=credits``
+       (``+test=return_backlog``)
+     - After a restart with ``am_tx_ready`` held low, the transaction layer
+       declares 300 data buffers, four a cycle for 75 cycles. The far side
+       must see 255 in the first sequenced flit and 45 in the next, and a
+       buffer freed later must come back as 1. The same is checked for 300
+       ordinary returns, for 2,100, 2,600 and 3,000 buffers of the three
+       kinds (255 a flit until the remainder), for flits that take 255 while
+       more are freed, and for 4,096 to 4,200 buffers, of which exactly 4,095
+       of each kind are returned.
+     - ``300 data buffers declared: no flit 2, expected it to return 0 0 45
+       (cycle 543)``.
 
 How the checks were seen to fail
 --------------------------------
@@ -809,7 +880,7 @@ cycle after the register reset, and in B1 it must be 0x434C0101.
      - what it checks in B1
    * - every run, bring-up
      - ``ID`` reads 0x434C0101.
-   * - ``test=registers``, in traffic
+   * - ``test=reset_edges``, in traffic
      - ``CONTROL`` reads 0 after reset. Writes that must leave ``FREEZE`` at
        0 go to 0x04 in traffic: bit 0 clear, and bit 0 set with
        ``axi_wstrb[0]`` low, with address and data together, address first
@@ -817,7 +888,7 @@ cycle after the register reset, and in B1 it must be 0x434C0101.
        SLVERR and leave ``CONTROL`` at 0. ``CONTROL`` is written 0x00111110
        before the register reset in mid-traffic, so that no event is lost
        there.
-   * - ``test=registers``, at an idle link
+   * - ``test=reset_edges``, at an idle link
      - After the run's last drain, where no event can be lost: all ones
        reads 0x00000001, a write of 0 with ``axi_wstrb[0]`` low leaves 1, a
        write to ``REPLAY_LIMIT`` and a misaligned write to 0x06 leave it,
@@ -1247,11 +1318,27 @@ No mutant of the last draw survived. Other limits of the bench:
   and to raise no request, since the specification states only the cancel.
   The same holds for the flit that a new first beat cuts, whose verdict never
   comes.
-- A new first beat is sent only in place of beat 1 or beat 3, right behind an
-  early beat that was released, and it always starts the same flit again.
-  Behind a beat that was not released, the new beat 0 could itself be
-  released with its lanes in the wrong layout, which the specification does
-  not give, so the predictor reports such a beat as an error of the bench.
+- A new first beat starts either the cut flit again or the flit before it
+  sent again, never an unrelated flit. The predictor expects the new beat 0
+  never to be released, which the specification states. A cut flit whose
+  request is raised and served before any header of the block carries it is
+  left out, because the far side then never matches the request.
+- The register slave takes a write or read presented in cycle s+1 of a
+  register reset at the edge that ends s+1, one edge before its readies
+  fall. A read is still answered in s+2, but a write is lost with the reset
+  and gets no response, as for any transfer in flight when ``reg_rst_n`` is
+  asserted. The bench presents no write in s+1.
+- The transaction-layer agent checks ``tl_tx_ready`` low from cycle s+3 of a
+  link reset. Only ``test=reset_edges`` checks it from s+2.
+- A replay at link-down is run with ``FREEZE`` held at 1 for the whole case.
+  A ``FREEZE`` write that lands in p+1 or p+2 of such a replay is not swept.
+  After the restart the count of consecutive replays starts again at 1, from
+  that replay, and no test reads its value there.
+- No mutant of sign-off falls in the 12-bit credit-return counters. Six
+  scratch changes were each seen to fail the credit backlog part (frees lost
+  in the cycle of a take, a wrap at the top, the share taken from the low 8
+  bits, the remainder dropped, and bit 11 missing from the count or from the
+  share test).
 - When the block goes down while one of its flits leaves, the slots that it
   had not yet placed are lost and their places go out empty. The far side
   drops such a flit and compares its slots only up to the first place that
@@ -1314,7 +1401,7 @@ B1's bench:
   inside the window).
 - ``REPLAYS`` is only bounded after a clear, by the far side's requests, as
   elsewhere in the bench. The hold checks are exact.
-- The register reset in mid-traffic of ``test=registers`` runs with
+- The register reset in mid-traffic of ``test=reset_edges`` runs with
   ``FREEZE`` at 0. The register reset with ``FREEZE`` at 1 is run at an idle
   link only.
 - The counters do not wrap, and ``FREEZE`` is never held across a counter's
