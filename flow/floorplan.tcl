@@ -77,13 +77,15 @@ proc round_up {value step} {
 }
 set core_width [round_up $core_width $width_step]
 
-# A grade that must drop into A0's place gives A0's die as FLOW_DIE_AREA (x0 y0 x1 y1 in um), which
-# then stands in for the width that its own cell area gives.
-set fixed_die {}
+# The outline was frozen with the RTL at 177.66 by 266.49 um, where the cell area gave 52%. Later RTL
+# changes keep it, so that the pins and the abstract stay as the chip has them, and the width that the
+# cell area gives is only reported. A grade may give its own die as FLOW_DIE_AREA (x0 y0 x1 y1 in um).
+puts "floorplan: at 52% the cell area would need a core [format %.2f [microns $core_width]] um wide, without rows beside the bands"
+set fixed_die [lmap value {0 0 177.66 266.49} {dbu $value}]
 if {[info exists ::env(FLOW_DIE_AREA)] && $::env(FLOW_DIE_AREA) ne ""} {
     set fixed_die [lmap value $::env(FLOW_DIE_AREA) {dbu $value}]
-    set core_width [expr {[lindex $fixed_die 2] - [lindex $fixed_die 0] - 2 * $margin}]
 }
+set core_width [expr {[lindex $fixed_die 2] - [lindex $fixed_die 0] - 2 * $margin}]
 
 # Band geometry
 # Each pair faces its pin edges across a channel that carries only pin escapes. The north band
@@ -110,17 +112,11 @@ if {$north_width > $core_width} {
     set core_width [round_up $north_width $width_step]
 }
 set slivers_have_rows [expr {($core_width - $north_width) / 2 >= $sliver_min}]
-if {$slivers_have_rows && ![llength $fixed_die]} {
-    # Rows also fill the strips beside the bands once these are wide enough for taps.
-    set blocked [expr {2 * [microns [expr {$north_width + 2 * $side_halo}]] * [microns $band_height]}]
-    set core_width [dbu [expr {sqrt(($rows_needed + $blocked) / 1.5)}]]
-    set core_width [round_up [expr {max($core_width, $north_width + 2 * $sliver_min)}] $width_step]
-}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {3 * $die_width / 2}]
 set core_height [expr {$die_height - 2 * $margin}]
-if {[llength $fixed_die] && [list 0 0 $die_width $die_height] ne $fixed_die} {
-    error "floorplan: FLOW_DIE_AREA $::env(FLOW_DIE_AREA) is not a die 1.5 times as tall as wide from the origin"
+if {[list 0 0 $die_width $die_height] ne $fixed_die} {
+    error "floorplan: the die [lmap value $fixed_die {microns $value}] is not 1.5 times as tall as wide from the origin, or is narrower than the north band"
 }
 
 initialize_floorplan -site asap7sc7p5t \
