@@ -426,9 +426,10 @@ foreach {group pattern} {
         }
     }
 
-    # A group that sits mostly outside the allowed area, as the register slave can beside its north
-    # pins, takes all its registers, and each centre moves to the nearest free point inside.
-    if {[llength $points] < 4} {
+    # A group with under a tenth of its registers in the allowed area, as the register slave beside
+    # its north pins, takes all its registers, and each centre moves to the nearest free point inside.
+    # Its few registers inside would put the clusters at one end of the group.
+    if {10 * [llength $points] < [llength $points] + [llength $outside]} {
         puts "b0: control group $group has [llength $points] registers in the allowed area, so all [llength [concat $points $outside]] are taken"
         set points [concat $points $outside]
     }
