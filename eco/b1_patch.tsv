@@ -36,7 +36,7 @@ count	bufx4	counters enabled, to the four clock gates	A=b1_count_enable Y=b1_cou
 count	and2	TX_FLITS clock-gate enable	A=u_link_credit.counter[0].count_gate._01_ B=b1_count_enable_buffered Y=b1_count_gate_0	-
 rx	and2	RX_FLITS clock-gate enable	A=u_link_credit.counter[1].count_gate._01_ B=b1_count_enable_buffered Y=b1_count_gate_1	u_link_credit.counter[1].count_gate.u_icg
 crc	and2	CRC_ERRORS clock-gate enable	A=u_link_credit.counter[2].count_gate._01_ B=b1_count_enable_buffered Y=b1_count_gate_2	u_link_credit.counter[2].count_gate.u_icg
-replay	and2	REPLAYS clock-gate enable	A=u_link_credit.counter[3].count_gate._01_ B=b1_count_enable_buffered Y=b1_count_gate_3	u_link_credit.counter[3].count_gate.u_icg
+replay	ao22	REPLAYS clock-gate enable, an AND of both terms alike, since the nearest free and2 lies 22 um off	A1=u_link_credit.counter[3].count_gate._01_ A2=b1_count_enable_buffered B1=u_link_credit.counter[3].count_gate._01_ B2=b1_count_enable_buffered Y=b1_count_gate_3	u_link_credit.counter[3].count_gate.u_icg
 -	move	TX_FLITS clock gate	u_link_credit.counter[0].count_gate.u_icg/ENA=b1_count_gate_0	-
 -	move	RX_FLITS clock gate	u_link_credit.counter[1].count_gate.u_icg/ENA=b1_count_gate_1	-
 -	move	CRC_ERRORS clock gate	u_link_credit.counter[2].count_gate.u_icg/ENA=b1_count_gate_2	-
