@@ -100,14 +100,15 @@ puts "b0: [llength $port_nets] input port nets routed again: [join [lmap net $po
 # Transition repair, net by net
 # Each net with a pin over the limit less 5% on sign-off's parasitics is repaired on its own, and
 # the script prints what it chose. The first candidates are the driver sized up within its family
-# (never down, and never a register or a clock cell, since the tree is frozen). They keep the wire,
-# so they are timed on sign-off's parasitics and need only 2% of margin. Where no size fits, one
+# (never down, and never a register or a clock cell, since the tree is frozen). They are timed on
+# sign-off's parasitics with the same 5% of margin, because a larger cell is legalised elsewhere and
+# its net routed again: an inverter sized to 86.9 ps there read 90.6 ps at sign-off. Where no size fits, one
 # buffer goes in front of the loads over the limit, halfway between them and the driver. Its wires
 # are new, so it is timed on placement estimates of every net, with the 5% margin, and its cost is
 # the change of the estimate added to the net's slack on sign-off's parasitics. The candidate that
 # leaves the best setup slack through the net wins, provided every pin it touches meets the limit
 # and the path through it keeps at least A0's worst slack, or gains.
-set size_limit [expr {0.98 * 90.0}]
+set size_limit [expr {0.95 * 90.0}]
 set buffer_limit [expr {0.95 * 90.0}]
 with_output_to_variable text {report_checks -path_delay max -scenes func_ss -format slack_only -digits 1}
 set a0_worst [tcl::mathfunc::min {*}[regexp -all -inline -- {-?[0-9]+\.[0-9]+} $text]]
