@@ -651,7 +651,10 @@ strap pitch, where the west edge's cells lay 15.5 um from the first VDD strap,
 so the pitch was reduced to 16 um. Once the port registers stood in columns
 along the west and east edges, the east edge read 1.92% on VSS, 13.6 um beyond
 the last VSS strap, and the pitch of 14.88 um brings both edges within about
-10.5 um of both rails (see the run records).
+10.5 um of both rails (see the run records). Sign-off judges the drop at SS
+(0.63 V, 100 C), where the targets stand. On the mended RTL's layout A0 draws
+150.5 mW there and drops 1.66% on VDD and 1.75% on VSS (10.5 and 11.1 mV of
+0.63 V), worst beside the west and east port-register columns.
 
 B0 stepping
 -----------
@@ -1050,11 +1053,20 @@ The second layout, with the changes of "Area and power recovery", passed
 sign-off's slack, electrical, power and drop checks with +44.1 ps of setup
 slack at SS and +1.9 ps of hold slack at FF. It has 71,122 standard cells
 and 10,778.9 um2 without its 704 spare cells, draws 176.7 mW, and drops 1.74%
-on VDD and 1.67% on VSS. It meets the cell, power and drop targets and misses
-the area target by 0.7%. A further layout that also sized first in the setup
-repair on the global routes met the area target (10,682.7 um2) with +47.0 ps of
-setup slack, but one north port buffer read 103 ps at sign-off against the
-90 ps transition limit, so it was not taken. The run records hold the details.
+on VDD and 1.67% on VSS at the typical corner. It meets the cell, power and
+drop targets and misses the area target by 0.7%. A further layout that also
+sized first in the setup repair on the global routes met the area target
+(10,682.7 um2) with +47.0 ps of setup slack, but one north port buffer read
+103 ps at sign-off against the 90 ps transition limit, so it was not taken.
+
+The third layout, on the mended RTL, passed sign-off at its limits with
++54.3 ps of setup slack at SS and +1.8 ps of hold slack at FF. The setup
+repair after the clock tree now changes a few cells at a time where sizing
+leaves an endpoint short. The layout has 71,581 standard cells and
+10,827.8 um2 without its spare cells. At SS, where the drop is now judged, it
+draws 164.1 mW and drops 1.79% on VDD and 1.86% on VSS, within the 2% target
+but over the grade's own 1.80% on VSS, and it misses the area target by 1.2%.
+The run records hold the details.
 
 Area and power recovery
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1441,16 +1441,18 @@ B1's ECO:
   routing, with 2% of margin on the transition of the changed nets. Sign-off
   judges the result on its own extraction.
 - The patch table names B0's nets by their generated names (for example
-  ``u_reg_block._0021_``), so it belongs to B0's netlist of release 1.1. If
-  B0 were built again with other names, the script stops at the first net it
-  cannot find.
+  ``u_reg_block._0021_`` and ``net117345``), so it belongs to one B0 netlist.
+  A name that is gone stops the script, but a name that the next netlist
+  gives to another signal would be wired without a word, and only B1's
+  equivalence check in sign-off would find it. Each tap was traced again by
+  its source and loads when A0 and B0 were laid out again.
 - The router routes each changed net whole, the ``reg_clk`` leaf of the
   ``FREEZE`` flop included, and shifted a few neighbours' wires as well
   (sign-off counts 55 nets rerouted against the script's 51). The masks that
   differ are counted by ``make check-b1``; no attempt was made to keep the
   change to fewer metal layers.
 - No ATPG was run. The coverage cost of the non-scan ``FREEZE`` register is
-  counted from the change's cells (144 stuck-at faults at most), not measured.
+  counted from the change's cells (152 stuck-at faults at most), not measured.
 
 The 1.25 GHz grade:
 
