@@ -2,6 +2,10 @@ include = "signoff/cxl_link_fast.limits.toml"
 name = "cxl_link-fast"
 design = "design_fast.json"
 
+# The timing audit runs on one thread. With four sign-offs sharing the machine it passed an hour,
+# so the time-outs are lengthened.
+patience = 6
+
 # clk and reg_clk come from one source and are edge-aligned at the pins
 related_clocks = [["clk", "reg_clk"]]
 
