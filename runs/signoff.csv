@@ -4,35 +4,35 @@ cxl_link,bench_latency_rx_cycles,3
 cxl_link,bench_latency_tx_cycles,5
 cxl_link,bench_rx_mflit_per_s,281.25
 cxl_link,bench_tx_mflit_per_s,281.25
-cxl_link,cell_area_um2,10295.1
+cxl_link,cell_area_um2,10374
 cxl_link,core_area_um2,31657.3
 cxl_link,die_area_um2,47344.6
 cxl_link,excepted_endpoints,0
 cxl_link,exceptions,2
-cxl_link,hold_slack_ns,0.008223
+cxl_link,hold_slack_ns,0.007893
 cxl_link,period_ns,0.888888
-cxl_link,power_mw,161.677
-cxl_link,setup_slack_ns,0.070547
-cxl_link,synth_cells,50653
-cxl_link,timed_endpoints,50932
-cxl_link,wire_length_um,866713
+cxl_link,power_mw,150.507
+cxl_link,setup_slack_ns,0.045192
+cxl_link,synth_cells,50527
+cxl_link,timed_endpoints,51084
+cxl_link,wire_length_um,886835
 cxl_link-b0,bench_cycles,2868
 cxl_link-b0,bench_latency_rx_cycles,3
 cxl_link-b0,bench_latency_tx_cycles,5
 cxl_link-b0,bench_rx_mflit_per_s,281.25
 cxl_link-b0,bench_tx_mflit_per_s,281.25
-cxl_link-b0,cell_area_um2,10390.3
+cxl_link-b0,cell_area_um2,10468.1
 cxl_link-b0,core_area_um2,31657.3
 cxl_link-b0,die_area_um2,47344.6
 cxl_link-b0,excepted_endpoints,0
 cxl_link-b0,exceptions,2
-cxl_link-b0,hold_slack_ns,0.003221
+cxl_link-b0,hold_slack_ns,0.003469
 cxl_link-b0,period_ns,0.888888
-cxl_link-b0,power_mw,161.694
-cxl_link-b0,setup_slack_ns,0.070618
-cxl_link-b0,synth_cells,68096
-cxl_link-b0,timed_endpoints,50932
-cxl_link-b0,wire_length_um,867265
+cxl_link-b0,power_mw,150.526
+cxl_link-b0,setup_slack_ns,0.044345
+cxl_link-b0,synth_cells,68054
+cxl_link-b0,timed_endpoints,51084
+cxl_link-b0,wire_length_um,887438
 cxl_link-b1,bench_cycles,2868
 cxl_link-b1,bench_latency_rx_cycles,3
 cxl_link-b1,bench_latency_tx_cycles,5
