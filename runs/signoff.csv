@@ -38,18 +38,18 @@ cxl_link-b1,bench_latency_rx_cycles,3
 cxl_link-b1,bench_latency_tx_cycles,5
 cxl_link-b1,bench_rx_mflit_per_s,281.25
 cxl_link-b1,bench_tx_mflit_per_s,281.25
-cxl_link-b1,cell_area_um2,10390.3
+cxl_link-b1,cell_area_um2,10468.1
 cxl_link-b1,core_area_um2,31657.3
 cxl_link-b1,die_area_um2,47344.6
 cxl_link-b1,excepted_endpoints,0
 cxl_link-b1,exceptions,2
-cxl_link-b1,hold_slack_ns,0.003221
+cxl_link-b1,hold_slack_ns,0.003484
 cxl_link-b1,period_ns,0.888888
-cxl_link-b1,power_mw,161.699
-cxl_link-b1,setup_slack_ns,0.070399
-cxl_link-b1,synth_cells,50466
-cxl_link-b1,timed_endpoints,50934
-cxl_link-b1,wire_length_um,867848
+cxl_link-b1,power_mw,150.531
+cxl_link-b1,setup_slack_ns,0.044526
+cxl_link-b1,synth_cells,50650
+cxl_link-b1,timed_endpoints,51086
+cxl_link-b1,wire_length_um,887912
 cxl_link-fast,bench_cycles,2868
 cxl_link-fast,bench_latency_rx_cycles,3
 cxl_link-fast,bench_latency_tx_cycles,5
