@@ -45,36 +45,46 @@ stepping of the grade can take them as B1 took B0's.
 Figures
 -------
 
-The figures come from the grade's full sign-off on its second layout in
-``build/fast`` (run record "1.25 GHz grade, area and power recovery") and
-``make checks-fast`` on the same layout, with release 1.3's first layout
-beside them. Cells and area leave out the 704 spare cells (91.7 um2). Figures
-that involve the SRAM rest on its typical-only views and are estimates.
+The figures come from the full sign-offs of A0 and the grade on the layouts
+of release 1.5 in ``build/`` (run record "RTL mends and the drop at SS") and
+``make checks`` and ``make checks-fast`` on the same layouts. Power and drop
+are sign-off's at SS (0.63 V, 100 C). Cells and area leave out the grade's 704
+spare cells (91.7 um2). Figures that involve the SRAM rest on its typical-only
+views and are estimates.
 
-================================== ================== ================== ==================
-figure                             A0                 grade, 1.3         grade, 1.4
-================================== ================== ================== ==================
-sign-off verdict                   SIGNOFF PASS       SIGNOFF PASS       SIGNOFF PASS
-setup slack, SS                    +70.5 ps           +58.8 ps           +44.1 ps
-hold slack, FF                     +8.2 ps (5 ps)     +7.0 ps (10 ps)    +1.9 ps (10 ps)
-worst data transition              under 120 ps       under 90 ps        under 90 ps
-throughput, each direction         281.25 M flits/s   312.5 M flits/s    312.5 M flits/s
-latency, transmit and receive      5 and 3 cycles     5 and 3 cycles     5 and 3 cycles
-standard cells                     68,096             79,965             71,122
-standard-cell area                 10,295 um2         11,250 um2         10,779 um2
-SLVT share                         5.29%              4.05%              2.62%
-hold buffers, share of area        4.43%              4.85%              2.37%
-port-register skew, worst edge     12.5 ps            12.5 ps            15.4 ps
-``reg_clk`` against ``clk``, SS    -4.1 ps            +6.6 ps            +2.2 ps
-workload power                     161.7 mW           178.8 mW           176.7 mW
-static drop, VDD and VSS           1.69%, 1.48%       1.83%, 1.90%       1.74%, 1.67%
-spare cells                        none               none               704 in 44 clusters
-================================== ================== ================== ==================
+================================== ================== ==================
+figure                             A0                 grade
+================================== ================== ==================
+sign-off verdict                   SIGNOFF PASS       see below
+setup slack, SS                    +45.2 ps           +54.3 ps
+hold slack, FF                     +7.9 ps (5 ps)     +1.8 ps (10 ps)
+worst data transition, SS          94.4 ps (120 ps)   80.3 ps (90 ps)
+throughput, each direction         281.25 M flits/s   312.5 M flits/s
+latency, transmit and receive      5 and 3 cycles     5 and 3 cycles
+standard cells                     68,054             71,581
+standard-cell area                 10,374 um2         10,828 um2
+SLVT share                         0%                 3.28%
+hold buffers, share of area        3.79%              2.26%
+port-register skew, worst edge     18.1 ps (north)    17.7 ps (north)
+``reg_clk`` against ``clk``, SS    +6.4 ps            +2.3 ps
+workload power, SS                 150.5 mW           164.1 mW
+static drop at SS, VDD and VSS     1.66%, 1.75%       1.79%, 1.86%
+spare cells                        none               704 in 44 clusters
+================================== ================== ==================
 
-The worst setup path is a half-cycle SRAM write input, and the worst hold path
-a scan input in the staging queue. Hold at FF is now the thinnest margin, 1.9
-ps beyond the 10 ps of uncertainty. The area misses its own target of
-10,700 um2 by 0.7%.
+The grade's first full sign-off on this layout passed every check but two
+groups it could not judge: the frozen check against an A0 whose outline had
+grown, which passed alone against the A0 in the frozen outline, and four
+checks that a time-out of the timing audit left unjudged. Its full run again
+was under way when this note was written.
+
+The grade's own targets of release 1.4 are at most 72,000 standard cells, at
+most 10,700 um2 of them, at most 1.80% of drop on each rail and power below
+release 1.3's 178.8 mW. The cells and the power are met (power now at SS, where
+the bar was set at the typical corner). The area misses by 1.2% (10,827.8 um2)
+and the drop on VSS by 0.06 points (1.86%). Release 1.4's layout read 1.73% and
+1.77% at SS, so the mended RTL's layout draws its VSS drop higher at the east
+edge's clock buffers.
 
 What was not run
 ----------------

@@ -104,19 +104,21 @@ every 40 um along its length, VSS points 20 um off the VDD points, and these
 feed points are given to sign-off. The chip grid must feed the block at these
 points or more densely. The block's 2% limit on static drop covers its own
 grid from these points to the cells. The chip's own drop to the feed points
-adds to it, and must be budgeted at the chip level. On A0 the block's own drop
-reaches 1.69% on VDD and 1.48% on VSS, worst at the west and east edges, where
-the port registers stand in columns beside the outermost straps, so the chip
-should not feed those edges more sparsely than stated.
+adds to it, and must be budgeted at the chip level. The drop is judged at SS
+(0.63 V, 100 C), where the targets stand. On A0 the block's own drop reaches
+1.66% on VDD and 1.75% on VSS, worst at the west and east edges, where the port
+registers stand in columns beside the outermost straps, so the chip should not
+feed those edges more sparsely than stated.
 
 The block's share of the chip's static drop budget is what sign-off measured
-at those feed points, with 161.7 mW drawn (101 mW of it in the 16 SRAM macros):
+at those feed points at SS, with 150.5 mW drawn (101 mW of it in the 16 SRAM
+macros):
 
 ======== ================ ================
 rail     A0               B0
 ======== ================ ================
-VDD      11.8 mV (1.69%)  11.8 mV (1.69%)
-VSS      10.4 mV (1.48%)  10.4 mV (1.48%)
+VDD      10.5 mV (1.66%)  10.5 mV (1.66%)
+VSS      11.1 mV (1.75%)  11.1 mV (1.76%)
 ======== ================ ================
 
 The chip's drop from its bumps to the feed points adds to these, so a chip
@@ -201,11 +203,11 @@ item                           A0                       B0
 ============================== ======================== ========================
 hold uncertainty in the SDC    5 ps                     10 ps
 data transition limit          120 ps                   90 ps, on outputs too
-worst setup slack, SS          70.5 ps                  70.6 ps
-worst hold slack, FF           8.2 ps                   3.2 ps
-cells                          A0's final database      728 touched (712 added,
+worst setup slack, SS          45.2 ps                  44.3 ps
+worst hold slack, FF           7.9 ps                   3.5 ps
+cells                          A0's final database      742 touched (712 added,
                                                         704 of them spares)
-static drop, worst rail        1.69%                    1.69%
+static drop at SS, worst rail  1.75%                    1.76%
 ============================== ======================== ========================
 
 The chip must read B0's own SDC and models with B0, because their hold
@@ -226,7 +228,7 @@ B1
 --
 
 B1 is the first metal revision of B0's base layers (see its ECO note). It
-takes 25 of B0's spare cells, in metal and vias only, for one functional
+takes 26 of B0's spare cells, in metal and vias only, for one functional
 change: ``CONTROL`` at 0x04, whose bit ``FREEZE`` holds the four event
 counters so that software reads them from one instant. The cells, pins,
 outline, clock tree and macros are B0's, so the LEF and pin order are the same
@@ -238,10 +240,10 @@ item                           B0                       B1
 ============================== ======================== ========================
 ``ID``                         0x434C0100               0x434C0101
 ``CONTROL`` (0x04)             reserved, reads 0        bit 0 ``FREEZE``
-worst setup slack, SS          70.6 ps                  70.4 ps
-worst hold slack, FF           3.2 ps                   3.2 ps
-cells                          B0's final database      B0's, 25 spares in use
-static drop, worst rail        1.69%                    1.69%
+worst setup slack, SS          44.3 ps                  44.5 ps
+worst hold slack, FF           3.5 ps                   3.5 ps
+cells                          B0's final database      B0's, 26 spares in use
+static drop at SS, worst rail  1.76%                    1.76%
 ============================== ======================== ========================
 
 Software that uses ``FREEZE`` must first read ``ID``: A0 and B0 ignore a write
@@ -271,20 +273,22 @@ that meets A0's budgets meets the grade's.
 item                           A0                       1.25 GHz grade
 ============================== ======================== ========================
 ``clk``, ``reg_clk``           1.125 GHz, 562.5 MHz     1.25 GHz, 625 MHz
-mean clock arrival, SS         245.6 ps, 237.6 ps       251.7 ps, 255.3 ps
-mean clock arrival, FF         143.0 ps, 133.9 ps       145.5 ps, 143.1 ps
-worst setup slack, SS          70.5 ps                  58.8 ps
-worst hold slack, FF           8.2 ps                   7.0 ps
-workload power                 161.7 mW                 178.8 mW
-static drop, worst rail        1.69%                    1.90%
+mean clock arrival, SS         247.3 ps, 253.7 ps       248.9 ps, 251.3 ps
+mean clock arrival, FF         143.2 ps, 142.2 ps       145.0 ps, 141.0 ps
+worst setup slack, SS          45.2 ps                  54.3 ps
+worst hold slack, FF           7.9 ps                   1.8 ps
+workload power, SS             150.5 mW                 164.1 mW
+static drop at SS, worst rail  1.75%                    1.86%
 ``ID``                         0x434C0100               0x434C0101
 ============================== ======================== ========================
 
-The grade's power grid and supply pins are A0's, and the chip feeds them at
-the same points. Its drop is 0.21 points higher, on VSS, because its cells
-draw 11% more at the higher clock. Its ``FREEZE`` register is an ordinary scan
-flop, so a test program needs none of B1's care for it in the last shift
-cycle. The grade has no spare cells.
+The mean clock arrivals are those of the routed database on the router's
+extraction (``make check-targets``). The grade's power grid and supply pins
+are A0's, and the chip feeds them at the same points. Its drop is higher, on
+VSS, because its cells draw more at the higher clock. Its ``FREEZE`` register
+is an ordinary scan flop, so a test program needs none of B1's care for it in
+the last shift cycle. The grade carries 704 spare cells in 44 clusters of
+B0's mix, for a later metal-only stepping, placed and tied as B0's.
 
 Reading the views back
 ----------------------

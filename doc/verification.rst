@@ -1448,7 +1448,7 @@ B1's ECO:
   its source and loads when A0 and B0 were laid out again.
 - The router routes each changed net whole, the ``reg_clk`` leaf of the
   ``FREEZE`` flop included, and shifted a few neighbours' wires as well
-  (sign-off counts 55 nets rerouted against the script's 51). The masks that
+  (the script routes 51 nets again). The masks that
   differ are counted by ``make check-b1``; no attempt was made to keep the
   change to fewer metal layers.
 - No ATPG was run. The coverage cost of the non-scan ``FREEZE`` register is

@@ -405,3 +405,57 @@ columns read n/a. Area is standard-cell area in um2 without the macros.
      - 0
      - 10683
      - `area and power recovery <fast-recovery.rst>`_; SIGNOFF FAIL on one north port buffer's transition (103 ps against 90); drop 1.73% VDD and 1.67% VSS, 176.2 mW; not the grade's layout; area without the 704 spares
+   * - final-o
+     - A0 on the mended RTL, floorplan sized from the cell area (router's extraction)
+     - +41.2
+     - 0
+     - +8.5
+     - 0
+     - 0
+     - 10486
+     - `RTL mends and the drop at SS <rtl-mends.rst>`_; die grew to 178.2 by 267.3 um, pins moved; not taken
+   * - final-p
+     - A0 on the mended RTL in the frozen outline, full sign-off (working build)
+     - +45.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 10374
+     - `RTL mends and the drop at SS <rtl-mends.rst>`_; SIGNOFF PASS, drop at SS 1.66% VDD and 1.75% VSS, 150.5 mW
+   * - fast-a7
+     - the grade on the mended RTL with release 1.4's flow (router's extraction)
+     - +49.4
+     - 0
+     - +3.1
+     - 0
+     - 0
+     - 10944
+     - `RTL mends and the drop at SS <rtl-mends.rst>`_; 75,435 cells without spares, over 72,000; not taken
+   * - fast-a8
+     - fast-a7 with the few-cell setup repair after sizing at the clock tree, full sign-off (working build)
+     - +54.3
+     - 0
+     - +1.8
+     - 0
+     - 0
+     - 10828
+     - `RTL mends and the drop at SS <rtl-mends.rst>`_; frozen check passed against final-p; full sign-off run under way; drop at SS 1.79% VDD and 1.86% VSS, 164.1 mW; area without the 704 spares
+   * - b0-p
+     - B0 ECO on final-p, sizing held to 85.5 ps, full sign-off at B0's limits (working build)
+     - +44.3
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 10468
+     - `RTL mends and the drop at SS <rtl-mends.rst>`_; SIGNOFF PASS; 742 cells touched, 704 of them spares
+   * - b1-p
+     - B1 metal-only ECO on b0-p, patch derived again, full sign-off at B1's limits (working build)
+     - +44.5
+     - 0
+     - +3.5
+     - 0
+     - 0
+     - 10468
+     - `RTL mends and the drop at SS <rtl-mends.rst>`_; SIGNOFF PASS; 26 spares in 5 clusters
