@@ -60,7 +60,7 @@ Transaction layer
 - The transmit credits shown lag the west pins by two cycles for the credits
   that beats use, so the transaction layer keeps its own count of what it used
   in the last two cycles.
-- Early release can hand over one beat of up to three slots, marked by
+- Early release can hand over one beat of up to four slots, marked by
   ``tl_rx_early``, which the next cycle commits (``tl_rx_commit``) or cancels
   (``tl_rx_cancel``). The transaction layer holds that beat outside its
   credited receive buffers and acts on it only after the commit. A corrupted

@@ -117,7 +117,7 @@ flit's beat in flit order (beat 0: slots 0 to 2 in lanes 0 to 2; beat 1: slots
 lanes are not packed together. ``tl_rx_slot`` carries zeros in absent
 lanes and when ``tl_rx_valid`` is low.
 
-The transaction layer must hold the slots of one early beat (three slots at
+The transaction layer must hold the slots of one early beat (four slots at
 most) outside its credited receive buffers, act on them only after
 ``tl_rx_commit``, and assign credits then. A corrupted header that passes no CRC can still release up to three
 slots that no credit covers, and these are always cancelled in the next cycle.
@@ -217,8 +217,8 @@ Unlisted bits read as 0. The counters are 32 bits wide and wrap. ``STATUS``,
 ``ERROR``, the counters and ``TX_CREDITS`` are link state: a link reset clears
 them and a register reset leaves them as they are. ``REPLAY_TIMER`` and
 ``REPLAY_LIMIT`` return to their reset values on a register reset alone, and
-the link goes on running with those values. ``REPLAY_TIMER`` and
-``REPLAY_LIMIT`` act from the cycle after the write.
+the link goes on running with those values. ``REPLAY_LIMIT`` acts from the
+cycle after the write and ``REPLAY_TIMER`` from the cycle after that.
 
 ``ID`` reads 0x434C0100 in A0 and B0, whose function is the same, and
 0x434C0101 in B1: base layers 0x01, as A0's, and metal revision 0x01.
@@ -229,7 +229,8 @@ alone; bits 31:1 read 0 and ignore writes. A write of ``FREEZE`` takes effect
 at the ``reg_clk`` edge at which ``axi_bvalid`` rises. While ``FREEZE`` is 1,
 ``TX_FLITS``, ``RX_FLITS``, ``CRC_ERRORS`` and ``REPLAYS`` hold their values,
 and the events that occur meanwhile are lost, not counted later. An event is
-judged by the value of ``FREEZE`` that holds in its ``clk`` cycle: one in the
+judged by the value of ``FREEZE`` that holds in its ``clk`` cycle (for a
+replay, see the specification, section Replay): one in the
 ``clk`` cycle that ends at the write's edge is counted under the old value,
 and one in any later ``clk`` cycle under the new value. A link reset still
 clears the counters while ``FREEZE`` is 1, and a register reset clears

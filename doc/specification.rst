@@ -175,16 +175,15 @@ credit-return counters.
 
 Every header carries the current acknowledgment (the receiver's expected
 number) and the receiver's replay request, if any. A header takes these fields
-when the packer builds beat 0, or at the east output mux for a replayed flit.
-From then on the acknowledgment counts as sent and no header is due. The
-receiver marks a header as due when half 1 of a flit is delivered (the
-acknowledgment changes), when it drops a duplicate, when it raises a replay
-request, and when an initialization flit with ``init_ack`` 1 reaches a block
-that is up. A due header goes out in the next flit that the packer starts, as
-a control flit when no replay or sequenced flit is ready, and no control flit
-is repeated while a request stands. A header that becomes due in the cycle in
-which a header takes the fields stays due, because that header was built from
-the older fields.
+when the packer starts its flit, a replayed flit included. From then on the
+acknowledgment counts as sent and no header is due. The receiver marks a header
+as due when half 1 of a flit is delivered (the acknowledgment changes), when it
+drops a duplicate, when it raises a replay request, and when an initialization
+flit with ``init_ack`` 1 reaches a block that is up. A due header goes out in
+the next flit that the packer starts, as a control flit when no replay or
+sequenced flit is ready, and no control flit is repeated while a request
+stands. A header that becomes due in the cycle in which a header takes the
+fields stays due, because that header was built from the older fields.
 
 Throughput
 ~~~~~~~~~~
@@ -230,14 +229,15 @@ next flit boundary, and a request that names ``next`` ends it. When an
 acknowledgment frees flits that a replay has not yet resent, the replay goes
 on from ``acked``, and it ends when nothing is left to resend.
 
-A replayed flit keeps its sequence number, slots and credit returns. At the
-east output mux its ``ack`` and replay-request fields (header bits 40:18) are
-replaced by the current ones, and half 0's CRC is corrected by the zero-start
-code of the changed bits. Acknowledgments and replay requests therefore get
-through during a replay too. The correction in beat 1 must use the fields as
-they were put into beat 0, held in a register for that cycle. The current
-fields can change in between (a new request, or the expected number advancing),
-and a correction computed from them would make half 0 fail at the far end.
+A replayed flit keeps its sequence number, slots and credit returns. Its
+``ack`` and replay-request fields (header bits 40:18) are taken when the packer
+starts it, and the east output mux puts them into the stored beat 0 and
+corrects half 0's CRC by the zero-start code of the changed bits.
+Acknowledgments and replay requests therefore get through during a replay too.
+The correction in beat 1 must use the fields as they were put into beat 0,
+held in a register for that cycle. The receiver's fields can change in between
+(a new request, or the expected number advancing), and a correction computed
+from them would make half 0 fail at the far end.
 
 The replay timer is a 16-bit counter that counts up in cycles in which the
 link is up, some flit is unacknowledged and no replay is due or in progress.
@@ -246,10 +246,12 @@ replay starts, so that it does not fire again at once after a timer replay,
 and in every cycle in which it does not count.
 When it has counted ``REPLAY_TIMER`` cycles a replay from ``acked`` is due.
 Every replay, on request or by the timer, adds one to a count of consecutive
-replays when the packer starts it, which an acknowledgment that frees a flit
-clears. The count holds at 255. When a replay starts and the count, with that
-replay, is at least ``REPLAY_LIMIT`` (not 0), ``ERROR`` bit 0 is set in the
-next cycle. The link goes on running.
+replays, which an acknowledgment that frees a flit clears. The count holds at
+255. A replay is counted in ``REPLAYS`` and in the consecutive count, judged
+by ``FREEZE`` and compared with ``REPLAY_LIMIT`` in the cycle before its first
+beat is on ``am_tx``. When the count, with that replay, is at least
+``REPLAY_LIMIT`` (not 0), the link sets ``ERROR`` bit 0 in that cycle, so it
+reads 1 from the next. The link goes on running.
 
 Receive
 -------
