@@ -57,7 +57,9 @@ of code 8 to 15 must be followed by the four data slots of its line, in present
 lanes of the same or later beats, and the block sends the header only once it
 holds all four (see the specification, sections Slots and Building flits).
 ``tl_tx_ready`` depends only on the block's own state, never on
-``tl_tx_valid``.
+``tl_tx_valid``. From empty, with the packer stopped, the block takes at least
+``STAGE_DEPTH`` beats (the depth of its staging queue) before ``tl_tx_ready``
+falls.
 
 The credit counts are 0 while the link is down and start from 0 when it comes
 up (see the specification, section Link initialization). Credit returns from
@@ -68,7 +70,8 @@ beat 1 that carries its verdict was on ``am_rx``, in the same cycle as that
 beat's slots on ``tl_rx``. The transaction layer must not use more credits
 than the count shown less what it has used in the two cycles since. The counts
 do not wrap: a return that would take a count past 255 holds it at 255, and a
-use that would take it below 0 holds it at 0.
+use that would take it below 0 holds it at 0. A return and a use that show in
+the same cycle are added together before the count is held between 0 and 255.
 
 ``tl_link_up`` is high while the link is up, in every cycle equal to
 ``STATUS`` bit 0, and ``tl_tx_ready`` is low while it is down. The link comes up or goes down on the verdict of a received flit's
@@ -213,6 +216,12 @@ offset name             access reset        fields
 0x28   ``TX_CREDITS``   RO     0            transmit credits held: request 7:0, response 15:8, data 23:16
 ====== ================ ====== ============ =================================================
 
+``STATUS`` bit 1 is set from the cycle in which a replay is due until it stops
+being in progress (see the specification, section Replay). Bits 2 and 25:16
+count a new flit from the cycle before its beat 0 is on ``am_tx``, and an
+acknowledgment from three cycles after its verdict (five cycles after beat 1
+of the flit that carried it was on ``am_rx``).
+
 Unlisted bits read as 0. The counters are 32 bits wide and wrap. ``STATUS``,
 ``ERROR``, the counters and ``TX_CREDITS`` are link state: a link reset clears
 them and a register reset leaves them as they are. ``REPLAY_TIMER`` and
@@ -270,11 +279,13 @@ The first initialization flit leaves in cycle r+6 when ``am_tx_ready`` is
 high in cycle r+2. An early beat on ``tl_rx`` in cycle s+2 is cancelled in cycle
 s+3, so the reset never leaves an early beat without its commit or cancel.
 
-The register reset acts alike on ``reg_clk`` cycles. Like ``tl_tx_ready``,
-``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from cycle s+2,
-and ``axi_bvalid`` and ``axi_rvalid`` from cycle s+3, until cycle r+2. The
-first request is taken in cycle r+3 of the register reset and answered as
-usual.
+``reg_rst_n`` is the reset of the AXI4-Lite interface, so the register master
+is reset with it, and a transfer in flight when it is asserted is dropped
+without a response. The register reset acts alike on ``reg_clk`` cycles. Like
+``tl_tx_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low
+from cycle s+2, and ``axi_bvalid`` and ``axi_rvalid`` from cycle s+3, until
+cycle r+2. The first request is taken in cycle r+3 of the register reset and
+answered as usual.
 
 The link's handshake relies on a link reset dropping every flit in flight in
 both directions. The physical link must therefore be held down, and its

@@ -220,14 +220,19 @@ Replay
 
 A replay request is taken from a half 0 that passed, and only when its tag
 differs from the last tag acted on. Its number R is taken as an acknowledgment
-of every flit before R, under the rule above, and when R is not ``next`` a replay
-from R is due. The replay starts at the next flit boundary: the packer stops,
-and the flits from R up to ``next - 1`` are read from the buffer and sent again
-in order. New beats collect in the staging queue meanwhile. A request with a
-new tag that arrives during a replay restarts it from its own number at the
-next flit boundary, and a request that names ``next`` ends it. When an
-acknowledgment frees flits that a replay has not yet resent, the replay goes
-on from ``acked``, and it ends when nothing is left to resend.
+of every flit before R, under the rule above, and when R is not ``next`` a
+replay from R is due. Flit R counts as sent for the request when its beat 0 was
+on ``am_tx`` no later than four cycles after beat 1 of the flit that carried
+the request was on ``am_rx``, and a later flit R serves the request as
+``next``. The replay starts at the next flit boundary: the packer stops, and
+the flits from R up to ``next - 1`` are read from the buffer and sent again in
+order. New beats collect in the staging queue meanwhile. A request with a new
+tag that arrives during a replay restarts it from its own number at the next
+flit boundary, and a request that names ``next`` ends it. When an
+acknowledgment frees flits that a replay has not yet resent, the replay goes on
+from ``acked``, and it ends when nothing is left to resend. A replay stops
+being in progress, for the timer and ``STATUS`` bit 1, in the cycle before
+beat 0 of its last flit is on ``am_tx``.
 
 A replayed flit keeps its sequence number, slots and credit returns. Its
 ``ack`` and replay-request fields (header bits 40:18) are taken when the packer
@@ -325,7 +330,8 @@ of that flit:
 
 A failed half 0 counts whatever the flit was, since its header cannot be
 trusted, so a control flit that fails also leads to a request. A corrected copy
-of a flit that did not fail is dropped whole, fields included.
+of a flit that did not fail is dropped whole, fields included. It is not
+checked, so its halves count no CRC failure.
 
 The receiver holds the last FEC status until beat 0 of the next raw flit has
 passed slot extraction, so a status that comes before the verdict of the half
@@ -1372,4 +1378,5 @@ now state:
 
 In the models a failed half at an end that is down still raises a request,
 which the next initialization flit clears. The RTL does the same, and sends
-no control flit for it while down.
+no control flit for it while down. A header that falls due while the block is
+down goes out once it is up.
