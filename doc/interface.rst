@@ -126,7 +126,11 @@ most) outside its credited receive buffers, act on them only after
 slots that no credit covers, and these are always cancelled in the next cycle.
 
 ``crd_free`` counts receive buffers that the transaction layer has emptied. The
-block returns them to the far side in the next sequenced flit that it builds.
+block returns them to the far side in the next sequenced flit that it builds,
+at most 255 of each kind in one flit, and keeps the rest for the flits that
+follow. It holds up to 4,095 returns of each kind, so a receive pool of up to
+4,095 buffers of each kind is returned in full (the slots of 256 flits are
+3,584). A buffer freed while 4,095 of its kind are due is not returned.
 It counts ``crd_free`` given in cycle n only when ``tl_link_up`` is high in
 cycles n and n+1. After ``tl_link_up`` rises, the
 transaction layer declares every free receive buffer in this way, which gives

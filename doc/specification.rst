@@ -171,7 +171,8 @@ example, with an empty slot FIFO and a staging beat that holds a header of code
 run waits for its last two data slots. The transaction layer may present a run
 over several of its beats, with cycles without a beat between them. A sequenced flit carries the credit returns that are due when its
 beat 0 is built, at most 255 of each kind, and these are taken off the
-credit-return counters.
+credit-return counters. The rest stays in the counters for the next sequenced
+flit.
 
 Every header carries the current acknowledgment (the receiver's expected
 number) and the receiver's replay request, if any. A header takes these fields
@@ -1379,4 +1380,5 @@ now state:
 In the models a failed half at an end that is down still raises a request,
 which the next initialization flit clears. The RTL does the same, and sends
 no control flit for it while down. A header that falls due while the block is
-down goes out once it is up.
+down is cleared with that request by the next initialization flit, at the
+latest the one that brings the block up, so it never goes out.
