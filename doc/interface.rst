@@ -57,7 +57,9 @@ of code 8 to 15 must be followed by the four data slots of its line, in present
 lanes of the same or later beats, and the block sends the header only once it
 holds all four (see the specification, sections Slots and Building flits).
 ``tl_tx_ready`` depends only on the block's own state, never on
-``tl_tx_valid``.
+``tl_tx_valid``. From empty, with the packer stopped, the block takes at least
+``STAGE_DEPTH`` beats (the depth of its staging queue) before ``tl_tx_ready``
+falls.
 
 The credit counts are 0 while the link is down and start from 0 when it comes
 up (see the specification, section Link initialization). Credit returns from
@@ -68,7 +70,8 @@ beat 1 that carries its verdict was on ``am_rx``, in the same cycle as that
 beat's slots on ``tl_rx``. The transaction layer must not use more credits
 than the count shown less what it has used in the two cycles since. The counts
 do not wrap: a return that would take a count past 255 holds it at 255, and a
-use that would take it below 0 holds it at 0.
+use that would take it below 0 holds it at 0. A return and a use that show in
+the same cycle are added together before the count is held between 0 and 255.
 
 ``tl_link_up`` is high while the link is up, in every cycle equal to
 ``STATUS`` bit 0, and ``tl_tx_ready`` is low while it is down. The link comes up or goes down on the verdict of a received flit's
@@ -117,13 +120,17 @@ flit's beat in flit order (beat 0: slots 0 to 2 in lanes 0 to 2; beat 1: slots
 lanes are not packed together. ``tl_rx_slot`` carries zeros in absent
 lanes and when ``tl_rx_valid`` is low.
 
-The transaction layer must hold the slots of one early beat (three slots at
+The transaction layer must hold the slots of one early beat (four slots at
 most) outside its credited receive buffers, act on them only after
 ``tl_rx_commit``, and assign credits then. A corrupted header that passes no CRC can still release up to three
 slots that no credit covers, and these are always cancelled in the next cycle.
 
 ``crd_free`` counts receive buffers that the transaction layer has emptied. The
-block returns them to the far side in the next sequenced flit that it builds.
+block returns them to the far side in the next sequenced flit that it builds,
+at most 255 of each kind in one flit, and keeps the rest for the flits that
+follow. It holds up to 4,095 returns of each kind, so a receive pool of up to
+4,095 buffers of each kind is returned in full (the slots of 256 flits are
+3,584). A buffer freed while 4,095 of its kind are due is not returned.
 It counts ``crd_free`` given in cycle n only when ``tl_link_up`` is high in
 cycles n and n+1. After ``tl_link_up`` rises, the
 transaction layer declares every free receive buffer in this way, which gives
@@ -213,12 +220,18 @@ offset name             access reset        fields
 0x28   ``TX_CREDITS``   RO     0            transmit credits held: request 7:0, response 15:8, data 23:16
 ====== ================ ====== ============ =================================================
 
+``STATUS`` bit 1 is set from the cycle in which a replay is due until it stops
+being in progress (see the specification, section Replay). Bits 2 and 25:16
+count a new flit from the cycle before its beat 0 is on ``am_tx``, and an
+acknowledgment from three cycles after its verdict (five cycles after beat 1
+of the flit that carried it was on ``am_rx``).
+
 Unlisted bits read as 0. The counters are 32 bits wide and wrap. ``STATUS``,
 ``ERROR``, the counters and ``TX_CREDITS`` are link state: a link reset clears
 them and a register reset leaves them as they are. ``REPLAY_TIMER`` and
 ``REPLAY_LIMIT`` return to their reset values on a register reset alone, and
-the link goes on running with those values. ``REPLAY_TIMER`` and
-``REPLAY_LIMIT`` act from the cycle after the write.
+the link goes on running with those values. ``REPLAY_LIMIT`` acts from the
+cycle after the write and ``REPLAY_TIMER`` from the cycle after that.
 
 ``ID`` reads 0x434C0100 in A0 and B0, whose function is the same, and
 0x434C0101 in B1: base layers 0x01, as A0's, and metal revision 0x01.
@@ -229,7 +242,8 @@ alone; bits 31:1 read 0 and ignore writes. A write of ``FREEZE`` takes effect
 at the ``reg_clk`` edge at which ``axi_bvalid`` rises. While ``FREEZE`` is 1,
 ``TX_FLITS``, ``RX_FLITS``, ``CRC_ERRORS`` and ``REPLAYS`` hold their values,
 and the events that occur meanwhile are lost, not counted later. An event is
-judged by the value of ``FREEZE`` that holds in its ``clk`` cycle: one in the
+judged by the value of ``FREEZE`` that holds in its ``clk`` cycle (for a
+replay, see the specification, section Replay): one in the
 ``clk`` cycle that ends at the write's edge is counted under the old value,
 and one in any later ``clk`` cycle under the new value. A link reset still
 clears the counters while ``FREEZE`` is 1, and a register reset clears
@@ -269,11 +283,13 @@ The first initialization flit leaves in cycle r+6 when ``am_tx_ready`` is
 high in cycle r+2. An early beat on ``tl_rx`` in cycle s+2 is cancelled in cycle
 s+3, so the reset never leaves an early beat without its commit or cancel.
 
-The register reset acts alike on ``reg_clk`` cycles. Like ``tl_tx_ready``,
-``axi_awready``, ``axi_wready`` and ``axi_arready`` are low from cycle s+2,
-and ``axi_bvalid`` and ``axi_rvalid`` from cycle s+3, until cycle r+2. The
-first request is taken in cycle r+3 of the register reset and answered as
-usual.
+``reg_rst_n`` is the reset of the AXI4-Lite interface, so the register master
+is reset with it, and a transfer in flight when it is asserted is dropped
+without a response. The register reset acts alike on ``reg_clk`` cycles. Like
+``tl_tx_ready``, ``axi_awready``, ``axi_wready`` and ``axi_arready`` are low
+from cycle s+2, and ``axi_bvalid`` and ``axi_rvalid`` from cycle s+3, until
+cycle r+2. The first request is taken in cycle r+3 of the register reset and
+answered as usual.
 
 The link's handshake relies on a link reset dropping every flit in flight in
 both directions. The physical link must therefore be held down, and its

@@ -171,20 +171,20 @@ example, with an empty slot FIFO and a staging beat that holds a header of code
 run waits for its last two data slots. The transaction layer may present a run
 over several of its beats, with cycles without a beat between them. A sequenced flit carries the credit returns that are due when its
 beat 0 is built, at most 255 of each kind, and these are taken off the
-credit-return counters.
+credit-return counters. The rest stays in the counters for the next sequenced
+flit.
 
 Every header carries the current acknowledgment (the receiver's expected
 number) and the receiver's replay request, if any. A header takes these fields
-when the packer builds beat 0, or at the east output mux for a replayed flit.
-From then on the acknowledgment counts as sent and no header is due. The
-receiver marks a header as due when half 1 of a flit is delivered (the
-acknowledgment changes), when it drops a duplicate, when it raises a replay
-request, and when an initialization flit with ``init_ack`` 1 reaches a block
-that is up. A due header goes out in the next flit that the packer starts, as
-a control flit when no replay or sequenced flit is ready, and no control flit
-is repeated while a request stands. A header that becomes due in the cycle in
-which a header takes the fields stays due, because that header was built from
-the older fields.
+when the packer starts its flit, a replayed flit included. From then on the
+acknowledgment counts as sent and no header is due. The receiver marks a header
+as due when half 1 of a flit is delivered (the acknowledgment changes), when it
+drops a duplicate, when it raises a replay request, and when an initialization
+flit with ``init_ack`` 1 reaches a block that is up. A due header goes out in
+the next flit that the packer starts, as a control flit when no replay or
+sequenced flit is ready, and no control flit is repeated while a request
+stands. A header that becomes due in the cycle in which a header takes the
+fields stays due, because that header was built from the older fields.
 
 Throughput
 ~~~~~~~~~~
@@ -221,23 +221,29 @@ Replay
 
 A replay request is taken from a half 0 that passed, and only when its tag
 differs from the last tag acted on. Its number R is taken as an acknowledgment
-of every flit before R, under the rule above, and when R is not ``next`` a replay
-from R is due. The replay starts at the next flit boundary: the packer stops,
-and the flits from R up to ``next - 1`` are read from the buffer and sent again
-in order. New beats collect in the staging queue meanwhile. A request with a
-new tag that arrives during a replay restarts it from its own number at the
-next flit boundary, and a request that names ``next`` ends it. When an
-acknowledgment frees flits that a replay has not yet resent, the replay goes
-on from ``acked``, and it ends when nothing is left to resend.
+of every flit before R, under the rule above, and when R is not ``next`` a
+replay from R is due. Flit R counts as sent for the request when its beat 0 was
+on ``am_tx`` no later than four cycles after beat 1 of the flit that carried
+the request was on ``am_rx``, and a later flit R serves the request as
+``next``. The replay starts at the next flit boundary: the packer stops, and
+the flits from R up to ``next - 1`` are read from the buffer and sent again in
+order. New beats collect in the staging queue meanwhile. A request with a new
+tag that arrives during a replay restarts it from its own number at the next
+flit boundary, and a request that names ``next`` ends it. When an
+acknowledgment frees flits that a replay has not yet resent, the replay goes on
+from ``acked``, and it ends when nothing is left to resend. A replay stops
+being in progress, for the timer and ``STATUS`` bit 1, in the cycle before
+beat 0 of its last flit is on ``am_tx``.
 
-A replayed flit keeps its sequence number, slots and credit returns. At the
-east output mux its ``ack`` and replay-request fields (header bits 40:18) are
-replaced by the current ones, and half 0's CRC is corrected by the zero-start
-code of the changed bits. Acknowledgments and replay requests therefore get
-through during a replay too. The correction in beat 1 must use the fields as
-they were put into beat 0, held in a register for that cycle. The current
-fields can change in between (a new request, or the expected number advancing),
-and a correction computed from them would make half 0 fail at the far end.
+A replayed flit keeps its sequence number, slots and credit returns. Its
+``ack`` and replay-request fields (header bits 40:18) are taken when the packer
+starts it, and the east output mux puts them into the stored beat 0 and
+corrects half 0's CRC by the zero-start code of the changed bits.
+Acknowledgments and replay requests therefore get through during a replay too.
+The correction in beat 1 must use the fields as they were put into beat 0,
+held in a register for that cycle. The receiver's fields can change in between
+(a new request, or the expected number advancing), and a correction computed
+from them would make half 0 fail at the far end.
 
 The replay timer is a 16-bit counter that counts up in cycles in which the
 link is up, some flit is unacknowledged and no replay is due or in progress.
@@ -246,10 +252,12 @@ replay starts, so that it does not fire again at once after a timer replay,
 and in every cycle in which it does not count.
 When it has counted ``REPLAY_TIMER`` cycles a replay from ``acked`` is due.
 Every replay, on request or by the timer, adds one to a count of consecutive
-replays when the packer starts it, which an acknowledgment that frees a flit
-clears. The count holds at 255. When a replay starts and the count, with that
-replay, is at least ``REPLAY_LIMIT`` (not 0), ``ERROR`` bit 0 is set in the
-next cycle. The link goes on running.
+replays, which an acknowledgment that frees a flit clears. The count holds at
+255. A replay is counted in ``REPLAYS`` and in the consecutive count, judged
+by ``FREEZE`` and compared with ``REPLAY_LIMIT`` in the cycle before its first
+beat is on ``am_tx``. When the count, with that replay, is at least
+``REPLAY_LIMIT`` (not 0), the link sets ``ERROR`` bit 0 in that cycle, so it
+reads 1 from the next. The link goes on running.
 
 Receive
 -------
@@ -323,7 +331,8 @@ of that flit:
 
 A failed half 0 counts whatever the flit was, since its header cannot be
 trusted, so a control flit that fails also leads to a request. A corrected copy
-of a flit that did not fail is dropped whole, fields included.
+of a flit that did not fail is dropped whole, fields included. It is not
+checked, so its halves count no CRC failure.
 
 The receiver holds the last FEC status until beat 0 of the next raw flit has
 passed slot extraction, so a status that comes before the verdict of the half
@@ -1370,4 +1379,6 @@ now state:
 
 In the models a failed half at an end that is down still raises a request,
 which the next initialization flit clears. The RTL does the same, and sends
-no control flit for it while down.
+no control flit for it while down. A header that falls due while the block is
+down is cleared with that request by the next initialization flit, at the
+latest the one that brings the block up, so it never goes out.
