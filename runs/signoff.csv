@@ -55,15 +55,15 @@ cxl_link-fast,bench_latency_rx_cycles,3
 cxl_link-fast,bench_latency_tx_cycles,5
 cxl_link-fast,bench_rx_mflit_per_s,312.5
 cxl_link-fast,bench_tx_mflit_per_s,312.5
-cxl_link-fast,cell_area_um2,10870.6
+cxl_link-fast,cell_area_um2,10919.5
 cxl_link-fast,core_area_um2,31657.3
 cxl_link-fast,die_area_um2,47344.6
 cxl_link-fast,excepted_endpoints,0
 cxl_link-fast,exceptions,2
-cxl_link-fast,hold_slack_ns,0.001878
+cxl_link-fast,hold_slack_ns,0.001826
 cxl_link-fast,period_ns,0.8
-cxl_link-fast,power_mw,176.679
-cxl_link-fast,setup_slack_ns,0.044052
-cxl_link-fast,synth_cells,50670
-cxl_link-fast,timed_endpoints,50936
-cxl_link-fast,wire_length_um,895343
+cxl_link-fast,power_mw,164.121
+cxl_link-fast,setup_slack_ns,0.054324
+cxl_link-fast,synth_cells,50972
+cxl_link-fast,timed_endpoints,51088
+cxl_link-fast,wire_length_um,903423
