@@ -55,7 +55,7 @@ views and are estimates.
 ================================== ================== ==================
 figure                             A0                 grade
 ================================== ================== ==================
-sign-off verdict                   SIGNOFF PASS       see below
+sign-off verdict                   SIGNOFF PASS       SIGNOFF PASS
 setup slack, SS                    +45.2 ps           +54.3 ps
 hold slack, FF                     +7.9 ps (5 ps)     +1.8 ps (10 ps)
 worst data transition, SS          94.4 ps (120 ps)   80.3 ps (90 ps)
@@ -71,12 +71,6 @@ workload power, SS                 150.5 mW           164.1 mW
 static drop at SS, VDD and VSS     1.66%, 1.75%       1.79%, 1.86%
 spare cells                        none               704 in 44 clusters
 ================================== ================== ==================
-
-The grade's first full sign-off on this layout passed every check but two
-groups it could not judge: the frozen check against an A0 whose outline had
-grown, which passed alone against the A0 in the frozen outline, and four
-checks that a time-out of the timing audit left unjudged. Its full run again
-was under way when this note was written.
 
 The grade's own targets of release 1.4 are at most 72,000 standard cells, at
 most 10,700 um2 of them, at most 1.80% of drop on each rail and power below

@@ -121,7 +121,7 @@ the clocks, sdc, constrained and exceptions checks, which had not finished
 after 60 minutes while four sign-offs and a layout shared the machine. The
 configurations now lengthen every time-out (``patience = 6``). A second run
 of the grade was stopped by the machine running out of memory with four
-sign-offs and CI side by side, and the third ran with two. The grade's third run was still under way when this record was written.
+sign-offs and CI side by side, and the third ran with two. The third run gave SIGNOFF PASS (30 checks), and ``make checks-fast`` missed only the grade's area and VSS drop targets.
 B1's run gave SIGNOFF PASS (29 checks). A0's, B0's and the grade's passing runs were
 started before ``patience`` was set and B1's after it.
 

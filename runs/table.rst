@@ -440,7 +440,7 @@ columns read n/a. Area is standard-cell area in um2 without the macros.
      - 0
      - 0
      - 10828
-     - `RTL mends and the drop at SS <rtl-mends.rst>`_; frozen check passed against final-p; full sign-off run under way; drop at SS 1.79% VDD and 1.86% VSS, 164.1 mW; area without the 704 spares
+     - `RTL mends and the drop at SS <rtl-mends.rst>`_; SIGNOFF PASS; drop at SS 1.79% VDD and 1.86% VSS, 164.1 mW; area without the 704 spares
    * - b0-p
      - B0 ECO on final-p, sizing held to 85.5 ps, full sign-off at B0's limits (working build)
      - +44.3
