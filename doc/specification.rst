@@ -1380,5 +1380,6 @@ now state:
 In the models a failed half at an end that is down still raises a request,
 which the next initialization flit clears. The RTL does the same, and sends
 no control flit for it while down. A header that falls due while the block is
-down is cleared with that request by the next initialization flit, at the
-latest the one that brings the block up, so it never goes out.
+down is cleared, with the request, by the next initialization flit that the
+block accepts. When a sequenced or control flit brings the block up first, the
+header goes out once the block is up.
