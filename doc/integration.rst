@@ -18,19 +18,21 @@ clocks run at 100 MHz in scan shift.
 
 The port budgets in the delivered SDC count from the mean arrival of each
 clock at the block's registers, not from the pin. The chip should balance its
-own registers at the block's ports to that mean. Sign-off measured it with a
-BUFx4 driving each clock pin, and it is the same in A0 and B0, because the ECO
-left the tree as it was:
+own registers at the block's ports to that mean. The table gives the mean
+over each clock's registers that sign-off's clocks check measured on A0 in
+release 1.5, with a BUFx4 driving each clock pin. B0 keeps A0's tree, and its
+sign-off in the same release reads the same means within 0.1 ps:
 
 =========== ======== ======== ========
 clock       SS (ps)  TT (ps)  FF (ps)
 =========== ======== ======== ========
-``clk``     245.6    179.2    143.0
-``reg_clk`` 237.6    171.7    133.9
+``clk``     247.6    181.0    144.4
+``reg_clk`` 255.3    184.5    144.0
 =========== ======== ======== ========
 
-The two trees' means are within 10 ps of each other at every corner. The
-registers at the ports lie within 9 ps of their clock's mean.
+The two trees' means are within 8 ps of each other at every corner. The
+registers at the ports lie within 15 ps of their clock's mean (14.7 ps at SS,
+the same check).
 
 Resets
 ------
@@ -118,7 +120,7 @@ macros):
 rail     A0               B0
 ======== ================ ================
 VDD      10.5 mV (1.66%)  10.5 mV (1.66%)
-VSS      11.1 mV (1.75%)  11.1 mV (1.76%)
+VSS      11.0 mV (1.75%)  11.1 mV (1.76%)
 ======== ================ ================
 
 The chip's drop from its bumps to the feed points adds to these, so a chip
@@ -273,8 +275,9 @@ that meets A0's budgets meets the grade's.
 item                           A0                       1.25 GHz grade
 ============================== ======================== ========================
 ``clk``, ``reg_clk``           1.125 GHz, 562.5 MHz     1.25 GHz, 625 MHz
-mean clock arrival, SS         247.3 ps, 253.7 ps       248.9 ps, 251.3 ps
-mean clock arrival, FF         143.2 ps, 142.2 ps       145.0 ps, 141.0 ps
+mean clock arrival, SS         247.6 ps, 255.3 ps       248.5 ps, 252.4 ps
+mean clock arrival, TT         181.0 ps, 184.5 ps       182.4 ps, 182.4 ps
+mean clock arrival, FF         144.4 ps, 144.0 ps       146.8 ps, 142.1 ps
 worst setup slack, SS          45.2 ps                  54.3 ps
 worst hold slack, FF           7.9 ps                   1.8 ps
 workload power, SS             150.5 mW                 164.1 mW
@@ -282,8 +285,8 @@ static drop at SS, worst rail  1.75%                    1.86%
 ``ID``                         0x434C0100               0x434C0101
 ============================== ======================== ========================
 
-The mean clock arrivals are those of the routed database on the router's
-extraction (``make check-targets``). The grade's power grid and supply pins
+The mean clock arrivals of ``clk`` and ``reg_clk`` are those of sign-off's
+clocks check in release 1.5, as in the Clocks table. The grade's power grid and supply pins
 are A0's, and the chip feeds them at the same points. Its drop is higher, on
 VSS, because its cells draw more at the higher clock. Its ``FREEZE`` register
 is an ordinary scan flop, so a test program needs none of B1's care for it in
@@ -301,8 +304,8 @@ SDC, and the clocks are ideal at the block's pins. The budgets come from the
 plain SDC. Because they count from the tree's mean arrival and the wrapper's
 clock arrives at the pin, each input delay is raised and each output delay
 lowered by the mean arrival from flat timing, less the delay of the clock
-pin's own driver (245.4 minus 20.9 ps for ``clk`` at SS, 142.7 minus 8.0 ps at
-FF).
+pin's own driver (247.4 minus 18.8 ps for ``clk`` at SS, 144.2 minus 7.1 ps at
+FF, on A0's views of release 1.5).
 
 The model is judged against the flat netlist and sign-off's SPEF timed under
 exactly the wrapper's constraints: the same clocks, converted port delays,
