@@ -522,8 +522,9 @@ grade was built after the plan was changed for every finding below.
      - "Abstract equal to A0's" was not defined, and a new layout changes any
        obstruction that follows its shapes.
      - medium
-     - The abstract blocks each used layer whole, so it holds outline, pins
-       and whole-layer obstructions. Sign-off's frozen check holds ports,
+     - The abstract blocks each used routing and cut layer whole, so it holds
+       outline, pins and whole-layer obstructions; the Vt implant layers,
+       which follow the cells' Vt mix, are left out. Sign-off's frozen check holds ports,
        pins, pin order and outline to A0's.
      - ``make check-views``; sign-off ``frozen`` of ``cxl_link-fast``
    * - G6

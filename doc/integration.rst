@@ -160,7 +160,9 @@ file                                          contents
 ============================================= ===================================================
 ``cxl_link.gds``, ``cxl_link.def``            routed layout
 ``cxl_link.v``                                netlist with the scan chains
-``cxl_link.lef``                              abstract, pins and obstructions
+``cxl_link.lef``                              abstract: outline, pins, and each routing and cut
+                                              layer in use blocked whole; the Vt implant layers
+                                              are in the GDS only
 ``cxl_link.pins.tsv``                         pin order
 ``cxl_link_func.sdc``, ``cxl_link_shift.sdc`` constraints of each mode as plain SDC, with the
                                               port budgets resolved to a reference register

@@ -1044,7 +1044,10 @@ that its own cell area gives. The grade's netlist has 50,686 cells (A0: 50,669)
 and 8,595 um2 at scan size, which is 52.0% of the same rows (the target is 52%
 within 2 points). The abstract is written with each used layer blocked whole,
 so it holds the outline, the signal pins, the M8 and M9 supply pins and
-whole-layer obstructions, and it equals A0's when these do. Macros and port
+whole-layer obstructions of the routing and cut layers, and it equals A0's
+when these do. The cells' Vt implant layers are left out of every revision's
+abstract: they obstruct no wiring, and the grade's SLVT cells would otherwise
+add SLVTN and SLVTP to its obstructions. They stand in the GDS. Macros and port
 rows may move inside the outline only where a path group calls for it, with the
 reason in the run records.
 

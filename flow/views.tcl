@@ -34,8 +34,63 @@ read_liberty -corner $corner $lib_dir/fakeram_256x128.lib
 read_db $results/6_final.odb
 set block [ord::get_db_block]
 
+# Obstructions on layers of the types in $keep stay in the abstract at $path; the rest are taken
+# out. Returns the names of the layers taken out. Fails where the file has no OBS section, or where
+# a layer that the file obstructs is not in $types (a dict of layer name to type).
+proc keep_obstructions {path types keep} {
+    set source [open $path]
+    set lines [split [read $source] "\n"]
+    close $source
+    set kept {}
+    set dropped {}
+    set in_obs 0
+    set skip 0
+    set seen_obs 0
+    foreach line $lines {
+        if {!$in_obs && [regexp {^\s*OBS\s*$} $line]} {
+            set in_obs 1
+            set seen_obs 1
+        } elseif {$in_obs && [regexp {^\s*END\s*$} $line]} {
+            set in_obs 0
+            set skip 0
+        } elseif {$in_obs && [regexp {^\s*LAYER\M} $line]} {
+            if {![regexp {^\s*LAYER\s+(\S+)\s*;\s*$} $line -> layer]} {
+                error "views: $path has an obstruction line that is not read: $line"
+            }
+            if {![dict exists $types $layer]} {
+                error "views: $path obstructs layer $layer, which the technology does not define"
+            }
+            set skip [expr {[dict get $types $layer] ni $keep}]
+            if {$skip && $layer ni $dropped} {
+                lappend dropped $layer
+            }
+        }
+        if {!$skip} {
+            lappend kept $line
+        }
+    }
+    if {!$seen_obs} {
+        error "views: $path has no OBS section"
+    }
+    set target [open $path w]
+    puts -nonewline $target [join $kept "\n"]
+    close $target
+    return $dropped
+}
+
 if {$kind eq "abstract"} {
+    # Each layer in use is blocked whole, so the abstract holds the outline, the pins and the
+    # obstructions of the routing and cut layers, which is what the next level's placer and router
+    # keep off. The cells' Vt implant layers (LVTN, RVTN, SLVTN and their P twins) are taken out:
+    # they obstruct no wiring, and their set follows the cells' Vt mix, which differs between
+    # layouts of one outline. They stay in the GDS, which the next level's DRC reads.
     write_abstract_lef -bloat_occupied_layers $views/cxl_link.lef
+    set layer_types {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+        dict set layer_types [$layer getName] [$layer getType]
+    }
+    set dropped [keep_obstructions $views/cxl_link.lef $layer_types {ROUTING CUT}]
+    puts "views: obstructions taken out of the abstract: [expr {[llength $dropped] ? [join $dropped {, }] : {none}}]"
 
     # Pin order of the signal pins: west and east from north to south, north from west to east.
     # The supplies are the M8 and M9 straps over the whole block.
