@@ -354,7 +354,7 @@ represent exactly.
   by up to 8.8 ps at SS and 3.5 ps at FF on the 15 fF port nets of final-i,
   and the model's setup and hold tables rise by at most 0.41 ps (SS) and 0.37
   ps (FF) per ps of data slew between 10 and 80 ps. That is up to 3.6 ps at
-  SS and 1.3 ps at FF. The shorter port nets of final-n make this smaller, and
+  SS and 1.3 ps at FF. The shorter port nets of the present layouts make this smaller, and
   the bound is kept.
 
 Merging arcs costs nothing more. The model keeps one setup and one hold arc
@@ -364,24 +364,32 @@ port slack that the check compares. The tolerance is therefore 4 ps at SS and
 2 ps at FF, in either direction. A model whose arc is 15 ps wrong fails it
 (see the verification notes).
 
-Both revisions pass. The table gives the least and greatest difference,
+All four revisions pass. The table gives the least and greatest difference,
 wrapper minus flat under the wrapper's constraints, over all ports, with the
 driver taken out, and the greatest driver difference. It comes from ``make
-readback`` in the release run, on the views of final-n and of B0 built on it
-(``build/readback/a0/readback.rpt`` and ``build/readback/b0/readback.rpt``),
-all figures in ps.
+readback`` in release 1.6, on the views of A0, B0, B1 and the grade
+(``build/readback/REVISION/readback.rpt``, the least and greatest over its
+port groups), all figures in ps. The grade is timed at its own periods.
 
 ======== ====== ====== ================ ================= ============== ===========
 revision corner check  worst flat slack worst model slack difference     driver
 ======== ====== ====== ================ ================= ============== ===========
-A0       SS     setup  83.4             83.3              -0.9 to 0.0    0.3
-A0       SS     hold   57.6             57.8              -0.5 to 0.4    0.2
-A0       FF     setup  285.6            285.3             -0.5 to 0.0    0.3
-A0       FF     hold   23.8             24.0              -0.2 to 0.2    0.2
-B0       SS     setup  83.4             83.3              -0.5 to 0.0    0.3
-B0       SS     hold   52.6             52.8              -0.5 to 0.4    0.2
-B0       FF     setup  285.6            285.4             -0.3 to 0.0    0.3
-B0       FF     hold   18.8             19.0              -0.2 to 0.2    0.2
+A0       SS     setup  65.5             65.3              -1.0 to 0.0    0.3
+A0       SS     hold   50.6             50.7              -0.4 to 0.5    0.2
+A0       FF     setup  282.9            282.8             -0.6 to 0.0    0.3
+A0       FF     hold   21.7             21.8              -0.2 to 0.3    0.2
+B0       SS     setup  65.5             65.4              -0.7 to 0.0    0.3
+B0       SS     hold   50.0             50.1              -0.4 to 0.5    0.2
+B0       FF     setup  282.9            282.8             -0.4 to 0.0    0.3
+B0       FF     hold   18.5             18.5              -0.2 to 0.3    0.2
+B1       SS     setup  65.4             65.3              -0.7 to 0.0    0.3
+B1       SS     hold   50.4             50.4              -0.4 to 0.5    0.2
+B1       FF     setup  282.9            282.8             -0.4 to 0.0    0.3
+B1       FF     hold   18.7             18.7              -0.2 to 0.3    0.2
+grade    SS     setup  78.4             77.9              -0.6 to 0.0    0.1
+grade    SS     hold   52.4             52.6              -0.4 to 0.3    0.1
+grade    FF     setup  231.9            231.7             -0.3 to 0.0    0.1
+grade    FF     hold   20.1             20.2              -0.3 to 0.2    0.1
 ======== ====== ====== ================ ================= ============== ===========
 
 The functional mode is shown. Shift mode gives the same differences, with
@@ -397,23 +405,31 @@ SDC, as sign-off times it. That table is for the chip and is not judged. Its
 differences come from how the budgets are defined. The block's SDC starts
 each budget at the reference register with the derates on its clock path,
 late for setup and early for hold, while the wrapper's clock is ideal at the
-pin. That register's early and late arrival lie 40 ps apart at SS (225.3 and
-265.6 ps) and 23 ps apart at FF, and the scan outputs whose chains run on
-``reg_clk`` take up to 16 ps more, since their budget counts from ``clk``.
+pin. On final-n, an earlier layout, that register's early and late arrival
+lay 40 ps apart at SS (225.3 and 265.6 ps) and 23 ps apart at FF, and the scan outputs whose chains run on
+``reg_clk`` took up to 16 ps more, since their budget counts from ``clk``.
 The difference is fixed by the two flat runs alone, so it says nothing about
 the model, and we give no bound for it.
 
 ======== ====== ====== ================ ================= ================
 revision corner check  worst flat slack worst model slack difference
 ======== ====== ====== ================ ================= ================
-A0       SS     setup  73.2             83.3              -6.2 to 32.2
-A0       SS     hold   28.6             57.8              -30.2 to 34.9
-A0       FF     setup  277.5            285.3             -4.3 to 14.8
-A0       FF     hold   10.4             24.0              -12.0 to 16.5
-B0       SS     setup  73.3             83.3              -4.4 to 32.4
-B0       SS     hold   23.6             52.8              -25.1 to 34.8
-B0       FF     setup  277.9            285.4             -4.3 to 14.4
-B0       FF     hold   5.4              19.0              -12.0 to 16.0
+A0       SS     setup  53.5             65.3              -6.2 to 34.2
+A0       SS     hold   20.7             50.7              -26.5 to 35.0
+A0       FF     setup  274.6            282.8             -5.3 to 15.0
+A0       FF     hold   7.8              21.8              -12.7 to 16.1
+B0       SS     setup  54.3             65.4              -5.9 to 33.7
+B0       SS     hold   20.1             50.1              -26.5 to 34.3
+B0       FF     setup  274.7            282.8             -5.1 to 14.8
+B0       FF     hold   3.3              18.5              -12.7 to 16.0
+B1       SS     setup  54.3             65.3              -5.9 to 33.7
+B1       SS     hold   20.2             50.4              -26.7 to 34.2
+B1       FF     setup  274.6            282.8             -5.3 to 14.9
+B1       FF     hold   3.3              18.7              -12.9 to 16.0
+grade    SS     setup  65.9             77.9              -5.3 to 38.8
+grade    SS     hold   13.6             52.6              -26.3 to 38.9
+grade    FF     setup  223.6            231.7             -6.9 to 17.6
+grade    FF     hold   4.9              20.2              -13.9 to 18.0
 ======== ====== ====== ================ ================= ================
 
 The chip should keep its own derated margin at the block's ports and not

@@ -768,6 +768,19 @@ that the check printed.
        manifest written for it
      - ``check_views: FAIL cxl_link.pins.tsv of b0 differs from a0's, first
        at line 519``
+   * - hand-off views, abstract
+     - release 1.5's views of the grade, whose abstract carried SLVTN and
+       SLVTP obstructions
+     - ``check_views: FAIL cxl_link.lef of fast differs from a0's, first at
+       line 18103: 'LAYER M1 ;' against 'LAYER SLVTN ;'``
+   * - abstract obstructions (``flow/views.tcl``)
+     - the procedure that keeps the routing and cut layers' obstructions,
+       run in a scratch session on three hand-written abstracts (not
+       committed): an obstruction line ``LAYER M1 SPACING 1 ;``, a macro
+       without OBS, and an obstruction on a layer ``FOO``
+     - ``has an obstruction line that is not read``, ``has no OBS
+       section``, ``obstructs layer FOO, which the technology does not
+       define``
    * - hand-off views, manifest
      - copy of A0's manifest with one digit of the netlist's checksum changed
      - ``check_views: FAIL a0/cxl_link.v differs from its manifest entry``

@@ -459,3 +459,12 @@ columns read n/a. Area is standard-cell area in um2 without the macros.
      - 0
      - 10468
      - `RTL mends and the drop at SS <rtl-mends.rst>`_; SIGNOFF PASS; 26 spares in 5 clusters
+   * - release 1.6
+     - A0, B0, B1 and the 1.25 GHz grade from a fresh clone of e2cdb83, each at the release bars, with the hand-off views
+     - +45.2
+     - 0
+     - +7.9
+     - 0
+     - 0
+     - 10374
+     - `release 1.6 <release-1.6.rst>`_; SIGNOFF PASS for all four; A0's figures shown, every configuration's equal to its record run; the grade's abstract equals A0's
